@@ -1,0 +1,640 @@
+==========================
+Naxos-GEMV specification
+==========================
+
+Naxos-GEMV multiplies an MXFP4 weight matrix by an MXINT8 activation vector and returns the product as FP32
+values. The matrix arrives as tiles of 16 rows by 256 elements in any order. Each tile is reduced to 16 FP32
+row partials, which wait in a merge buffer until every K-slice of their row group has landed. A reduction tree
+then adds the slices in a fixed order, so the result does not depend on the arrival order, and returns the 16
+results of the group as four 128-bit beats.
+
+The block is one flat level on ASAP7. The core clock ``clk`` runs at 1.0 GHz at the SS corner, and the
+configuration port runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. The top module is ``naxos_gemv``
+with one parameter, ``LANES``, which is 4 by default and may be set to 3. The ports, their transfer rules and
+the register map are given in the interface specification. The reference model, the SystemVerilog package
+``naxos_ref_pkg``, implements the arithmetic below bit for bit, and the testbench compares the results with it.
+
+Function
+========
+
+A job multiplies a matrix W of N = 16G rows and K = 256S columns by a vector x of K elements, where G is the
+number of row groups (1 to 256) and S the number of K-slices (1 to 16). You program G and S in the CFG
+register and write CTRL.START. The core then takes exactly 16S activation beats, accepts the G x S distinct
+tiles of the job, and returns 4G result beats in row-group order.
+
+Tile (g, s) holds rows 16g to 16g+15 and columns 256s to 256s+255 of W. For each row and slice the core forms
+one row partial, and for each row it adds the S partials of that row in the reduction tree.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Format
+     - Used for
+     - Value
+   * - E2M1
+     - weight element
+     - Nibble {s, e[1:0], m}. Twice the magnitude is m for e = 0, 2 + m for e = 1, 4 + 2m for e = 2 and
+       8 + 4m for e = 3, which gives {0, 1, 2, 3, 4, 6, 8, 12}. The sign bit negates it, and a negative zero
+       is zero.
+   * - E8M0
+     - block scale (weights and activations)
+     - 2^(v - 127) for v = 0 to 254. The value 0xFF stands for NaN.
+   * - INT8 of MXINT8
+     - activation element
+     - Two's complement a, with the value a x 2^-6 (so -128 stands for -2.0).
+   * - FP32
+     - block values, partials, results
+     - IEEE 754 binary32 encoding. Subnormals never leave an operation (see `FP32 addition`_).
+
+A block is 32 consecutive elements along K, and each block has one weight scale sw and one activation scale
+sa. A slice holds eight blocks, numbered 0 to 7 within the slice.
+
+Arithmetic
+==========
+
+Products and block sums
+-----------------------
+
+A product p is the signed doubled weight times the INT8 activation, a signed 12-bit integer with
+\|p\| <= 1536. The 16 products of one lane form a 16-bit signed lane sum, and the 32 products of a block form
+the block sum I, a 17-bit signed integer. All of these are exact.
+
+Block value
+-----------
+
+The block value B is I x 2^(sw + sa - 261), formed by the first of the following rules that applies:
+
+1. If sw or sa is 0xFF, B is the canonical quiet NaN 0x7FC00000, whatever I is.
+2. If I is 0, B is +0.
+3. Otherwise let p be floor(log2 \|I\|) (0 to 16) and E = p + sw + sa - 134, the biased exponent of B.
+   If E <= 0, B is zero with the sign of I. If E >= 255, B is infinity with the sign of I.
+4. Otherwise B has the sign of I, the exponent field E, and as its fraction the bits of \|I\| below the
+   leading one, left-aligned in 23 bits. B is then exact.
+
+FP32 addition
+-------------
+
+All FP32 additions in the design follow one definition. For operands a and b, rule 1 is applied first, and
+the result r is then given by the first of rules 2 to 6 that applies:
+
+1. An operand whose exponent field is 0 (zero or subnormal) is replaced by zero of the same sign.
+2. If either operand is NaN, r is 0x7FC00000.
+3. If both operands are infinities of opposite sign, r is 0x7FC00000. If either is infinity, r is that infinity.
+4. If both operands are zero, r is -0 when both are -0, and +0 otherwise.
+5. If one operand is zero, r is the other operand.
+6. Otherwise the exact sum is formed. An exact sum of 0 gives +0. An exact sum whose magnitude is below
+   2^-126 gives zero with the sign of the sum (such a sum is always exact, so no rounding question arises).
+   Any other sum is rounded to 24 significant bits, to nearest with ties to even. If the rounded magnitude
+   is 2^128 or more, r is infinity with the sign of the sum, and otherwise r is the rounded normal number.
+
+Under these rules addition is commutative bit for bit, but the operand order below is still fixed, so that
+the RTL and the model can be compared step by step.
+
+Row partial
+-----------
+
+The partial P of one row and one slice adds the eight block values in K order, with the running sum as the
+left operand. P starts as B0, then P = P + B1, and so on to P = P + B7, seven additions in all. B_k is the
+value of block k of the slice (elements 32k to 32k+31 of the slice).
+
+Reduction tree
+--------------
+
+The result of a row adds its S slice partials in a fixed pairwise tree whose leaves are the partials of
+slices 0 to S-1. Each level adds neighbours (0+1, 2+3, ...) with the lower-index node as the left operand,
+and an unpaired last node moves up unchanged. The root is the result. For S = 1 the result is partial 0
+unchanged. For S = 3 the result is (P0 + P1) + P2, and for S = 7 it is ((P0 + P1) + (P2 + P3)) +
+((P4 + P5) + P6).
+
+The same tree can be evaluated in slice order with a stack. Each leaf is pushed, and while the two top
+entries cover subtrees of equal size they are replaced by their sum. After the last leaf the remaining
+entries are added from the top down, with the deeper entry as the left operand. This gives the tree above
+for every S from 1 to 16.
+
+Units and data flow
+===================
+
+The data flows from west to east. Ingress writes each tile into one of two ping-pong banks. The tile
+sequencer reads a full bank quarter by quarter together with the matching activation words, and the lanes
+form the block sums. The block scalers turn them into block values, and the row accumulator adds them into
+row partials. The partials go to the merge buffer, the scoreboard records which slices have landed, and the
+reducer adds the slices of each complete group and drives the result port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ingress``
+     - ``naxos_ingress``
+     - Registers the weight stream, drops tiles whose tag is out of range, writes each other tile into a
+       free bank, and counts admitted tiles.
+   * - ``u_bank0``, ``u_bank1``
+     - ``naxos_sram_64x256``
+     - Weight elements of one tile. Word b holds beat b.
+   * - ``u_bank0_scale``, ``u_bank1_scale``
+     - ``naxos_sram_64x21``
+     - Weight scales of one tile. Word b holds {5'b0, w_scale} of beat b.
+   * - ``u_act_loader``
+     - ``naxos_act_loader``
+     - Packs two activation beats into one 256-bit word in ``u_act0`` or ``u_act1`` and keeps the 128
+       activation scales in flops.
+   * - ``u_tile_seq``
+     - ``naxos_tile_seq``
+     - Starts a full bank when its group is inside the window, drops repeated and stale tiles, and streams
+       operands to the lanes.
+   * - ``g_lane[i].u_lane``
+     - ``naxos_lane``
+     - Decodes 16 E2M1 elements, multiplies them by 16 INT8 elements and sums the 16 products.
+   * - ``u_scale0``, ``u_scale1``
+     - ``naxos_block_scale``
+     - Turns a block sum and its two scales into a block value.
+   * - ``u_row_accum``
+     - ``naxos_row_accum``
+     - Holds 16 row sums and adds two block values per row visit.
+   * - ``u_merge_buf``
+     - ``naxos_merge_buf``
+     - Four 256x128 macros ``u_merge0`` to ``u_merge3`` and the four-row staging register.
+   * - ``u_scoreboard``
+     - ``naxos_scoreboard``
+     - Landed and admitted bitmaps, the head pointer and the completion test.
+   * - ``u_reducer``
+     - ``naxos_reducer``
+     - Reduction tree over slices, output buffer of one group, result port.
+   * - ``u_apb_regs``
+     - ``naxos_apb_regs``
+     - Registers, job control and the handshakes between the two clock domains.
+   * - ``u_core_rst``, ``u_apb_rst``
+     - ``naxos_reset_sync``
+     - Reset synchronizers of the two domains.
+
+Every ICG, synchronizer and SRAM is instantiated through its wrapper (``naxos_clock_gate``, ``naxos_sync``,
+``naxos_reset_sync`` and the three SRAM wrappers). Each output port, and each signal between units that
+crosses the floorplan, is driven from a register.
+
+Lanes and activation words
+--------------------------
+
+Block j of the activation vector (two beats) is stored in macro A(j mod 2) at address j/2, as one 256-bit word
+with element 32j+k in bits 8k+7:8k. Address 4s+q therefore holds block 8s+2q in A0 and block 8s+2q+1 in A1,
+and the 512-bit word {A1, A0} at that address holds elements 256s+64q to 256s+64q+63. The activation scales
+are 128 flops indexed by block.
+
+The sequencer reads a bank quarter by quarter. For quarter q (0 to 3) of slice s it reads activation address
+4s+q and its two scales, and then rows r = 0 to 15 at bank address 4r+q. With four lanes, lane i takes elements
+16i to 16i+15 of the 64-element word, lanes 0 and 1 form the block sum of block 2q, and lanes 2 and 3 that of
+block 2q+1. The bank swap and the quarter change cost no cycle, so a tile takes 64 cycles.
+
+With three lanes the sequencer streams 16-element groups, three per cycle, across row and quarter borders, and
+keeps the current and the next weight word and activation word. A tile then takes 86 cycles, and the block
+sums pair up across cycles.
+
+The row accumulator computes acc = B(2q) + B(2q+1) for q = 0 and acc = (acc + B(2q)) + B(2q+1) for q = 1 to
+3, which is the K order of `Row partial`_. A row is revisited every 16 cycles with four lanes and every 21
+cycles with three, and its two additions must finish within that time. After quarter 3 the row's partial goes
+to the staging register.
+
+Tile protocol
+=============
+
+Ingress and banks
+-----------------
+
+A tile is 64 beats on the weight stream, with its tag {group, slice} on the first beat (the beat layout is in
+the interface specification). Ingress keeps a count of admitted tiles, and it takes the first beat of a tile
+only while a bank is free and the count is below G x S. It then checks the tag against the job's G and S. A
+tile whose group is G or more, or whose slice is S or more, is consumed in full without using the bank,
+dropped, sets ERROR.RANGE and is not counted. Any other tile is written into the free bank, and the count
+rises by one at its first beat. A stray tile thus also waits for a free bank, because its tag is seen only on
+its first beat.
+
+Ingress may fill both banks while the activation vector is still loading. A bank's macro port belongs to the
+sequencer while the bank is full and to ingress otherwise. Ingress frees a bank when the sequencer reports
+that it has finished or dropped the tile in it.
+
+Window and sequencer
+--------------------
+
+A row group owns slot g mod 16 of the merge buffer from the time it enters the window until it retires. The
+head pointer names the oldest group that has not retired, and the window covers groups head to head+15.
+
+When both banks are full, the sequencer serves the one filled first, unless that one is waiting on the window.
+At the start of a tile it tests the tag against head and the admitted bitmap (16 slots by 16 slices) in this
+order:
+
+1. A tile whose group is below head belongs to a retired group. It is dropped and sets ERROR.STALE.
+2. A tile whose group is head+16 or more waits in its bank, and the other bank goes on. Its admitted bit is
+   not read, because outside the window that bit belongs to the group 16 below.
+3. A tile whose admitted bit is set is a repeat. It is dropped and sets ERROR.REPEAT.
+4. Any other tile sets its admitted bit and is streamed to the lanes.
+
+A dropped tile frees its bank and lowers the ingress count by one. The sequencer compares a tile with head and
+the admitted bitmap as they stand in the same cycle, both read from the scoreboard's registers, and keeps no
+delayed copy of head. Retirement clears the slot's admitted and landed bits at the edge at which head
+advances, so the sequencer sees a retirement one cycle after the reducer reports it, and never early. Because
+the admitted bit is set when a tile starts and cleared only when its slot retires, a repeat can never land in a
+slot that has passed to another group. Of two copies of one tile, the one that starts first is used.
+
+End of a job on the weight stream
+---------------------------------
+
+While the ingress count is G x S, ``w_ready`` stays low at the first beat of a tile. The test is made in each
+cycle, so a drop that lowers the count lets the stream go on, and the tile behind a repeat is taken once the
+repeat is dropped. Once all G x S tiles are counted and no repeat waits in a bank, the count cannot fall, and
+``w_ready`` stays low until the next START. Tiles that follow the job's last tile, repeats included, therefore
+wait on the stream and are taken as tiles of the next job. A sender must not present a tile that does not
+belong to the job, and if it does, that tile is counted against the next job.
+
+Sender contract
+---------------
+
+Tiles of a job may arrive in any order that obeys the cumulative sender contract, under which no tile of
+group g+16 is sent before every tile of groups 0 to g has been sent. Under this contract all tiles that a
+waiting tile depends on is already past ingress, so the two banks cannot both wait on each other.
+
+A weaker rule that only orders each group g before group g+16 deadlocks. With S = 1 and G = 19 the order
+1, 2, 17, 18, 0, 3, 4, ..., 16 obeys it. Tiles 1 and 2 are computed and land, but head stays at 0. Tile 17
+then fills one bank and waits for head to reach 2, and tile 18 fills the other bank and waits for head to
+reach 3. Tile 0 is queued on the stream behind them with no free bank, so head never moves and the stream
+stops for ever.
+
+Scoreboard and reduction
+========================
+
+Each merge macro m holds rows 4m to 4m+3 of a tile's partials, row 4m+k in bits 32k+31:32k, at address
+16(g mod 16) + s. The staging register collects the 16 partials of a tile and writes each macro once. After
+the fourth write the merge buffer reports a landing (slot, slice) to the scoreboard.
+
+In each cycle the scoreboard can take one landing and one retirement from the reducer. In the same cycle it
+records the landing, clears the retiring slot's landed and admitted bits, advances head, and tests whether the
+new head group is complete (all S slices landed), using that cycle's landing as a bypass. A complete head is
+handed to the reducer in the next cycle. A handed-off mark, set with the hand-off and cleared when head
+advances, makes sure that each group is handed off once. This update closes in one cycle with no multicycle
+path, and its worst slack at SS is a hand-off figure. A tile starts only inside the window and lands at least 64
+cycles later, so a landing cannot hit the slot that retires in the same cycle. An assertion checks this. The
+latency from a tile's last bank read to its landing must stay below one tile (64 cycles).
+
+The reducer reads the four merge macros in parallel at address 16 x slot + s, for s = 0 to S-1. Each macro has
+its own pipelined FP32 adder, which evaluates the tree of `Reduction tree`_ for the macro's four rows in turn,
+all rows following the same sequence of operations. An S = 16 group thus takes about 64 cycles. The slot
+retires when the last read of its group has been issued, and it can be reallocated to group g+16 in that
+cycle. The merge macros are single-port, so a partial write takes priority and a reducer read that meets it
+waits one cycle. The output buffer holds one group (four beats). The reducer issues the last read of a group,
+and so retires it, only when the output buffer can take that group.
+
+Errors
+======
+
+Errors do not corrupt another tile or result. Each error kind sets its own sticky bit in the ERROR register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - ERROR bit
+     - Condition
+     - Detected by
+     - Effect
+   * - RANGE
+     - Tile tag with group >= G or slice >= S.
+     - ingress, first beat
+     - All 64 beats consumed and dropped. Not counted.
+   * - REPEAT
+     - Admitted bit already set when the tile starts.
+     - sequencer
+     - Bank freed, ingress count lowered by one.
+   * - STALE
+     - Tile group below head when the tile starts.
+     - sequencer
+     - Bank freed, ingress count lowered by one.
+   * - START_REJECTED
+     - CTRL.START written while STATUS.READY is 0.
+     - APB registers
+     - No job is started.
+
+A missing tile leaves its group incomplete, so the job never ends and STATUS.BUSY stays 1. No error bit shows
+it, and only a core reset recovers.
+
+Job lifecycle
+=============
+
+1. While the core is idle, STATUS.READY is 1. You program CFG and write CTRL.START.
+2. The APB side captures CFG, raises the start request and shows STATUS.BUSY. DONE and ABORTED are cleared.
+3. The core accepts the request, captures S and G, and opens ``w_ready`` and ``a_ready``. Tiles and
+   activation beats that were waiting before START are then taken.
+4. The activation loader takes exactly 16S beats and closes ``a_ready``. Compute starts once the whole vector
+   is loaded. Ingress keeps filling banks meanwhile.
+5. Tiles are computed, their partials land, and complete groups are reduced in group order. The 4G result
+   beats leave on the result port.
+6. The job ends when the last result beat transfers. The APB side then sets STATUS.DONE, clears BUSY and,
+   once the core shows that it accepts again, sets READY.
+
+A new job can start only when the core is idle, and a START written earlier is rejected. Tiles and activation
+beats of the next job may wait on their ports before its START.
+
+Resets
+======
+
+Every register resets synchronously, because the ASAP7 scan flops have no asynchronous reset. Each reset pin
+goes through ``naxos_reset_sync``, which asserts within two edges of its clock after the pin falls and releases
+two edges after the pin rises. The clocks must run during reset. Every clock gate opens while its domain's reset
+is asserted (its enable is the registered enable OR the reset), so gated registers take their reset value.
+
+In the core domain the synchronizer output is ``rst_port``, and ``rst_core`` is ``rst_port`` delayed by one
+more flop. The port handshake registers (``w_ready``, ``a_ready``, ``r_valid`` and the input capture and skid
+registers) reset from ``rst_port``, and all other core registers from ``rst_core``. A beat that transfers at
+the first edge at which ``rst_port`` is 1 is captured and then discarded by ``rst_core``, and no beat transfers
+while ``rst_core`` is asserted. The interface specification (sections Senders and core reset, and Resets)
+gives the resulting behaviour at the pins and registers, and the reset pulse that the pins need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - core alone (``rst_n``)
+     - Job, banks, ingress and its count, activation loader, sequencer, lanes, row accumulator, merge buffer
+       state, scoreboard, reducer, output buffer, error requests.
+     - CFG and ERROR. The APB side reports a job that was in flight as ABORTED and shows CORE_RESET until the
+       reset handshake has finished.
+   * - APB alone (``presetn``)
+     - CFG, ERROR, STATUS.DONE and STATUS.ABORTED, the APB side of the handshakes. An error event whose
+       request is pending is discarded.
+     - A running job, which finishes and delivers its results. STATUS.BUSY follows the core's busy level, and
+       DONE is not set at the end of that job.
+   * - both
+     - Everything.
+     - Nothing.
+
+Because a core reset discards the beats that the core has taken, the senders must restart at a tile and
+vector boundary after it, as the interface specification requires. The testbench resets its senders
+together with the core.
+
+Clocks, crossings and modes
+===========================
+
+Clock-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous. Each crossing goes through ``naxos_sync`` (two flops per bit) or
+``naxos_reset_sync``, and all job control and both sides of each handshake live in ``naxos_apb_regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Crossing
+     - Direction
+     - Method
+   * - start and configuration
+     - pclk to clk
+     - Four-phase. The APB side raises ``start_req`` and holds ``cfg_hold`` stable. The core accepts, sets
+       ``start_ack`` and starts the job. The APB side drops the request when it sees the acknowledge, and the
+       core drops the acknowledge when it sees the request low.
+   * - core reset flag
+     - clk to pclk
+     - Four-phase. ``core_rst_flag`` resets to 1 with ``rst_core``. The APB side, on seeing it, reports a job
+       in flight as ABORTED, drops ``start_req``, goes idle and raises ``rst_ack``. The core clears the flag
+       when it sees ``rst_ack``, and the APB side drops ``rst_ack`` when it sees the flag low.
+   * - busy and accepting levels
+     - clk to pclk
+     - ``job_busy`` and ``core_accepting`` through ``naxos_sync``.
+   * - errors RANGE, REPEAT, STALE
+     - clk to pclk
+     - A four-phase pair ``err_req[k]`` and ``err_ack[k]`` for each kind. Events while the request is up are
+       merged.
+
+The core arms itself after a reset only when its reset flag has been acknowledged and cleared, it has seen
+``rst_ack`` low again, and it has seen ``start_req`` low. It accepts a start when it is armed, not busy, and
+the synchronized ``start_req`` is 1. ``core_accepting`` is armed AND NOT ``job_busy`` AND NOT ``start_ack``.
+With this rule a core reset shorter than a ``pclk`` period is still seen, and a start is not executed twice
+or executed and reported aborted.
+
+The APB side sets an error bit when it sees a request high and its acknowledge low, and only if it is armed
+for that kind. It raises the acknowledge in all cases. After an APB reset no kind is armed, so a request that
+was up across the reset is acknowledged without setting the bit. After a core reset all error requests are 0.
+Neither reset alone can therefore create a false error.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``clk`` at 1.0 GHz, ``pclk`` at 100 MHz, ``scan_en`` = 0.
+   * - ``shift``
+     - Both clocks at 10 ns, ``scan_en`` = 1.
+
+Scan
+----
+
+Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` registers,
+balanced in length, and chain 7 holds the ``pclk`` registers, so no chain crosses a clock. ``scan_en`` drives
+the scan enable of every flop and the test enable of every clock gate. The chains are inserted and stitched in
+the layout flow, and the RTL ties ``scan_out`` low. While ``scan_en`` is 1 the reset pins have no effect,
+because all registers, the reset synchronizers included, take their scan input.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``naxos_clock_gate``, each driven from a registered enable.
+They gate the activation scale flops, the activation word register, the lane pipelines, the row accumulators,
+the staging register and the APB registers.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 18 8 24
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Instances
+   * - weight elements, banks 0 and 1
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2
+     - ``u_bank0``, ``u_bank1``
+   * - weight scales, banks 0 and 1
+     - ``fakeram7_64x21``
+     - 5.51 x 11.20
+     - 2
+     - ``u_bank0_scale``, ``u_bank1_scale``
+   * - activation, even and odd blocks
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2
+     - ``u_act0``, ``u_act1``
+   * - merge buffer, rows 4m to 4m+3
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4
+     - ``u_merge0`` to ``u_merge3``
+
+All macros are single-port with all signal pins on the left edge on M4. Read data appears on ``rd_out`` after
+the rising edge that samples ``ce_in`` = 1 and ``we_in`` = 0, and the RTL uses it only in the cycle after such
+an edge. The kit gives a typical-only timing view (218 ps clock to output, 50 ps setup and hold), which
+sign-off derates by 10%. Any figure that rests on these views, the SRAM paths' slack and the macros' power
+among them, is an estimate. The kit has no behavioural model for the 64x256, so the project keeps its own
+models of all three macros for simulation.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Value
+     - Derivation
+   * - macro area
+     - 11,966 um2
+     - 4 x 1,556.1 + 2 x 61.7 + 4 x 1,404.5
+   * - cell area
+     - 6,000 um2
+     - 50,000 cells at 0.12 um2 (estimate)
+   * - core area at 56% utilization
+     - 32,080 um2
+     - (11,966 + 6,000) / 0.56
+   * - core at 3:2
+     - 219.4 x 146.3 um
+     - 4,063 sites of 0.054 um by 542 rows of 0.27 um
+   * - area outside the macros
+     - 20,100 um2
+     - cells fill about 30% of it before halos and channels
+
+You recompute the core from the first synthesis's cell area with the same utilization and aspect ratio, and
+the outline is then fixed at RTL freeze.
+
+Macro placement
+---------------
+
+Macros are placed R0 or MY only, on the placement grid and with halos. Signals cross them on M5 to M7.
+
+* West column: weight bank 0 above bank 1, mirrored so that their pin edges face east. Each 64x21 sits above or
+  below its 64x256 with its pin edge on the same line. Ingress sits in the gap between the two banks, next to
+  the west pins.
+* Centre: bank read registers, activation word register, the four lanes (two above and two below the midline,
+  lanes 0 and 1 nearer A0), block scalers and row accumulator.
+* East column: activation macros A0 and A1 along the east edge, pin edges facing west.
+* Between the centre and the east column: the merge buffer as two facing pairs (``u_merge0`` mirrored facing
+  ``u_merge1``, ``u_merge2`` mirrored facing ``u_merge3``). The staging register, scoreboard and reducer sit in
+  the channels between each pair, and the result port registers near the east pins.
+
+Channels
+--------
+
+The pin edge of a 64x256 carries 521 signal pins. ``rd_out`` fills every M4 track of a 12.24 um band (0.05 to
+12.29 um from the macro's origin) and ``wd_in`` all tracks of a second band (19.54 to 31.78 um). Where such a
+band's 256 wires turn north or south, the channel in front of it needs 256 vertical tracks, so it is sized
+from the vertical layers and not from the edge length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Value
+     - Derivation
+   * - M5 tracks
+     - 20.8 per um
+     - pitch 0.048 um
+   * - M7 tracks
+     - 15.6 per um
+     - pitch 0.064 um
+   * - M5 and M7 together
+     - 36.5 per um
+     - M3 (pitch 0.036 um) left to the cells' own wiring
+   * - usable for signals
+     - 16.4 per um
+     - half kept free by the global router's layer adjustment, 10% for power straps
+   * - vertical tracks for one band
+     - 15.6 um
+     - 256 / 16.4
+   * - hold buffers for one macro's inputs
+     - 2.6 um
+     - 264 inputs x 0.073 um2 (BUFx2) at 60% density over the 12.24 um band
+   * - channel in front of a 64x256 pin edge
+     - 20 um
+     - 15.6 + 2.6, rounded up
+   * - channel between a facing 256x128 pair
+     - at least 10 um
+     - 128 pins at 0.288 um need 7.8 um of tracks. The channel is widened to hold the staging register,
+       scoreboard and reducer at their synthesized area.
+
+Where two bands turn the same way over the same height the need doubles, so you should place the registers
+that a band feeds straight across from it. Along the midline the macros and channels take 33.25 + 20 (west
+column), 2 x (33.44 + 10) + 2 (merge pairs and the halo between them) and 20 + 33.25 (east column), which is
+195.4 um of 219.4 um. The centre is therefore 24 um wide at the midline, and it widens to the full space above
+and below the merge pairs, which leave 62 um of the core height free.
+
+Pins
+----
+
+The weight stream takes the west edge, the activation and result ports the east edge, and APB, scan, clocks
+and resets the north edge. Pin counts are 286 on the west edge, 268 on the east edge and 102 on the north edge.
+The west pins go in the gap between the two banks on M4 and M6, where 286 pins need at least 7.8 um of height at
+full track pitch. The east pins are spread along the edge. West and east pins use horizontal layers (M4, M6)
+and north pins vertical layers (M5, M7).
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only the grid. The grid follows the rows on M1 and M2, has
+straps on M5 to M7 with macro grids over the SRAMs' M4 rails, and a mesh on M8 and M9 whose M9 straps are the
+block's supply pins. Static IR drop must stay within 3% per rail. The analysis adds the assumed macro power
+given in the integration notes to the cell power of the workload run.
+
+Clock tree and timing budget
+----------------------------
+
+``clk`` and ``pclk`` enter on the north edge. The ``clk`` tree feeds the ten macros, the clock gates and the
+core registers, and the ``pclk`` tree the APB registers, which sit near the APB pins. Each clock gate is placed
+next to the registers it drives.
+
+The core clock budget is 1000 ps less 30 ps of setup uncertainty, with 5% OCV on cells and nets and 10% on the
+macros. The paths expected to bind are the bank read to the lane registers (about 240 ps of derated macro
+delay plus the wire across the centre), the FP32 adders, the lane adder trees and the scoreboard update. Long
+paths are cut in RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty included, is
+within about 5% of the period. LVT cells are unrestricted, and SLVT cells stay at 28% of the cell count or
+less.
+
+Throughput
+==========
+
+With four lanes a tile takes 64 cycles, and with three lanes 86. The workload run streams one job of 32 row
+groups by 16 slices (512 tiles). It draws each next tile at random from those that the sender contract allows,
+keeps both senders always valid and holds ``r_ready`` high. It prints ``FIGURE throughput_pct N`` with
+
+   throughput_pct = 100 x tiles x tile cycles / cycles from the job's first activation beat to its last
+   result beat
+
+which is the sign-off figure ``bench_throughput_pct`` and must reach 94. With four lanes 94% leaves about 2,090
+cycles above the 32,768 cycles of compute. The bubbles come from the activation load (compute waits for the
+whole vector, about 130 cycles once both banks are full), the pipeline fill, tiles waiting at the window edge,
+and the in-order tail, where the last groups reduce one after another.
+
+Model checking
+==============
+
+The tile protocol and the scoreboard pipeline are model-checked in Murphi. The models, what they leave out,
+their findings and the decisions those findings forced are listed in the model-checking document.
