@@ -1,0 +1,83 @@
+# Tool commands for synthesis, equivalence, simulation and layout
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYPNR ?= laypnr
+
+# Place and route run on laypnr, which takes OpenROAD's command line. Pass
+# OPENROAD_EXE=$(OPENROAD_EXE) to the flow's make.
+OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
+
+# laypnr's tree builder trades skew for slack unless it is bounded.
+export CTS_SKEW_ARGS ?= -max_skew 40
+
+# Four-state simulation. Append the sources, --top and --seed.
+SIM_FOUR_STATE = $(POPPY) sim --threads 4
+
+# Gate-level simulation adds the cell models and drops the timing checks.
+SIM_GATES = $(SIM_FOUR_STATE) -nospecify $(CELL_MODELS)
+
+# Scan shift simulation of the stitched netlist. Append the SRAM and clock gate
+# models, the netlist and the bench.
+SIM_SCAN_SHIFT = $(SIM_GATES) --top scan_shift_tb --seed 1
+
+# Leave LANES empty to build the RTL's default, which the bench and sign-off use.
+LANES ?=
+RTL_FILES ?= $(wildcard rtl/*.sv)
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/naxos_gemv_func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/naxos_gemv.v
+PLACED_NETLIST ?= build/flow/naxos_gemv_placed.v
+CELL_MODELS = $(SYNTH_DIR)/cell_models.v
+
+# Packages go first, because all files are read as one compilation unit.
+SYNTH_RTL = $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS = $(foreach vt,LVT SLVT, \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram7_64x256.lib fakeram7_64x21.lib fakeram_256x128.lib)
+
+.PHONY: synth eqcheck-synth eqcheck-placed cell-models
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $@ $(SYNTH_DIR)/stages
+	printf '%s\n' $(abspath $(SYNTH_RTL)) > $(SYNTH_DIR)/rtl.f
+	set -o pipefail; $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(LANES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cp $(SYNTH_SDC) $(SYNTH_DIR)/naxos_gemv.sdc
+
+# Equivalence of a netlist with the RTL, with scan held off. Only exit 0 passes.
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below.
+define run_eqcheck
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	@echo "eqcheck: writing the reference of the RTL"
+	@$(GATESYN) ref --top naxos_gemv $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
+	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(SYNTH_RTL)
+	@tclsh tools/eqcheck_job.tcl $(1) $(2) $(SYNTH_DIR)/stages $(CELL_LIBS) $(MACRO_LIBS)
+	@echo "eqcheck: proving $(2) equal to the RTL"
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+endef
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-synth,$(SYNTH_NETLIST))
+
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-placed,$(PLACED_NETLIST))
+
+# Cell models without delays for gate-level simulation
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS):
+	@mkdir -p $(SYNTH_DIR)
+	$(GATESYN) models $(addprefix --lib ,$(CELL_LIBS)) -o $@
