@@ -28,7 +28,7 @@ Findings
      - serious
      - The contract is cumulative. No tile of group g+16 is sent before every tile of groups 0 to g.
      - Murphi model of the tile protocol, ``+test=workload``
-     - planned
+     - written
    * - R2
      - One shared reducer adder needs 240 adds for an S = 16 group. The in-order tail of a random 32 x 16
        job alone took about 2,000 of the 2,090 cycles that 94% allows, and cycle models gave 80 to 87%.
@@ -37,14 +37,15 @@ Findings
        group). The window is tested when a bank starts, so a waiting tile sits in its bank while the other
        bank works.
      - ``+test=workload`` (throughput_pct against 94) and its run record
-     - planned
+     - written
    * - R3
      - With S = 1 and head at 5, a repeat of tile (5, 0) arriving 64 cycles after the original passes the
        landed test, lands after group 5 has retired, and completes group 21 with group 5's data.
      - serious
-     - An admitted bitmap is tested when a tile starts, and tiles of retired groups are dropped.
+     - An admitted bitmap is tested before a tile starts, together with head from the same scoreboard cycle,
+       and tiles of retired groups are dropped.
      - ``+test=errors`` (repeat right behind its original, repeat after retirement)
-     - planned
+     - written
    * - R4
      - START is acknowledged, then ``rst_n`` pulses low for 10 ns. Out of reset the core still sees the
        request for about 17 ns and runs the job again while STATUS shows it aborted. A core reset shorter
@@ -53,7 +54,7 @@ Findings
      - After reset the core waits for the request to fall, and it holds a reset flag until the APB side has
        acknowledged it.
      - ``+test=core_reset``, ``+test=short_reset``
-     - planned
+     - written
    * - R5
      - The CFG registers sit behind a clock gate whose registered enable resets to 0, so during ``presetn``
        they get no edge and keep their old value, or stay unknown at power-up.
@@ -67,7 +68,7 @@ Findings
      - minor
      - The throughput figure counts from the first activation beat.
      - ``+test=workload``
-     - planned
+     - written
    * - R7
      - With three lanes and one activation word register the group stream straddles quarters at cycles 21
        and 42, giving 88 cycles per tile instead of 86.
@@ -78,9 +79,10 @@ Findings
    * - R8
      - Error events crossing as one-cycle levels are missed by ``pclk`` nine times in ten.
      - minor
-     - Each error kind crosses with its own four-phase handshake.
+     - Each error kind crosses with its own four-phase handshake. An event that meets a handshake is held
+       and raises a second one.
      - ``+test=errors``
-     - planned
+     - written
    * - R9
      - The reset rule counted from the pin, but the synchronizer lets ready stay high for two cycles after
        ``rst_n`` falls.
@@ -93,7 +95,7 @@ Findings
      - minor
      - Ingress consumes and drops out-of-range tiles before they can wait.
      - ``+test=errors``
-     - planned
+     - written
    * - R11
      - The 64x256 has 521 signal pins, and ``rd_out`` and ``wd_in`` each fill all M4 tracks of a 12.24 um
        band. A 10 um channel cannot hold 256 vertical wires on M5 alone.
@@ -108,7 +110,7 @@ Findings
      - The port contract requires the senders to be reset with the core, or to withdraw their beat and
        resume at the first beat of a tile or vector after the next START.
      - ``+test=core_reset`` (core reset mid-tile, senders restart, next job checked)
-     - planned
+     - written
    * - S2
      - A START written shortly after a core reset runs, but the late reset flag makes the APB side report it
        aborted.
@@ -116,7 +118,7 @@ Findings
      - The core arms itself only after its reset flag has been acknowledged and cleared, ``rst_ack`` has
        fallen, and it has seen the start request low.
      - ``+test=short_reset`` (reset of a few ``clk`` cycles, START 10 ns after it ends)
-     - planned
+     - written
    * - S3
      - A tile of the next job sent directly behind the last tile of a job is taken into the running job.
      - serious

@@ -227,19 +227,21 @@ A tile is 64 beats. Beat b (0 to 63) carries row b/4 of the tile and the 64 elem
      - beat 0
      - Slice s (0 to 15). Elements 256s to 256s+255 of each row.
 
-``w_tag`` is ignored on beats 1 to 63. Ingress counts beats from the start of the job, so each tile must be
-sent in full, and the beat after a tile's 64th beat is the first beat of the next tile. Idle cycles between
-beats are allowed.
+``w_tag`` is ignored on beats 1 to 63. Ingress finds the tile boundaries by counting beats from the core
+reset, so each tile must be sent in full, and the beat after a tile's 64th beat is the first beat of the next
+tile. Idle cycles between beats are allowed.
 
 Tiles may arrive in any order that obeys the sender contract, under which no tile of group g+16 is sent before
 every tile of groups 0 to g has been sent. The specification (section Tile protocol) shows why a weaker rule
 deadlocks.
 
 ``w_ready`` is low until the job's START has been accepted, and then high whenever the core can take a beat.
-The core counts the in-range tiles it has taken, less those dropped as repeated or stale, and ``w_ready`` is
-low at the first beat of a tile while that count is G x S. A drop can therefore let the stream go on. Once
-the job has all its tiles, ``w_ready`` stays low until the next START, and any further tile waits on the
-stream and is taken as a tile of the next job.
+The core counts the in-range tiles it has taken into a bank, less those dropped as repeated or stale.
+``w_ready`` is low at the first beat of a tile while that count is G x S, and it follows the count as a
+level, so a drop lets the stream go on. A first beat that has been taken waits in the input register until a
+bank is free, and ``w_ready`` falls after at most one more beat. Once the job has all its tiles, ``w_ready``
+stays low until the next START, and any further tile waits on the stream and is taken as a tile of the next
+job.
 
 Activation port
 ---------------
@@ -248,7 +250,8 @@ A job's activation vector is exactly 16S beats. Beat i holds elements 16i to 16i
 ``a_data[8k+7:8k]`` as a two's complement INT8. ``a_scale`` is read on beat 2j, the first beat of block j,
 and is the E8M0 scale of elements 32j to 32j+31. It is ignored on odd beats.
 
-``a_ready`` is low until the job's START has been accepted. After the 16S-th beat it stays low until the next
+``a_ready`` is low until the job's START has been accepted. It rises one ``clk`` cycle after the core
+accepts the START, three cycles ahead of ``w_ready``. After the 16S-th beat it stays low until the next
 START.
 
 Result port
@@ -263,9 +266,11 @@ Senders and core reset
 
 A core reset discards the job and all beats that the core has taken. Both senders should therefore be
 reset with the core. A sender that is not must, after a core reset, withdraw any beat that it was presenting
-and resume only after the next START, with the first beat of a tile or of a vector. At the pins, ``w_ready``,
-``a_ready`` and ``r_valid`` are low from the third rising ``clk`` edge after ``rst_n`` falls, and stay low
-until the next job opens them. Beats that transfer at the first three edges are discarded.
+and resume only after the next START, with the first beat of a tile or of a vector. Count as the first edge the
+rising ``clk`` edge that samples ``rst_n`` low. ``w_ready``, ``a_ready`` and ``r_valid`` are then low from
+the third edge on, and stay low until the next job opens them. Weight and activation beats that transfer at
+the first three edges are discarded. A result beat that transfers at one of these edges is a beat of the
+aborted job.
 
 APB port
 ========
@@ -302,9 +307,11 @@ Each transfer takes three ``pclk`` cycles, because the port inserts one wait sta
        effect.
 
 ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are registered, and ``apb_ready`` is high for exactly one
-cycle per transfer. A new setup phase may follow directly. While the APB reset is asserted inside the block,
-``apb_ready`` stays 0 and no transfer completes. A transfer that is under way when the reset releases is then
-served normally.
+cycle per transfer. A read returns the register contents at the edge that ends the first access cycle, one
+cycle before the closing edge. ``apb_rdata`` reads 0 in every other cycle and in a write. A new setup phase
+may follow directly. While the APB reset is asserted inside the block, ``apb_ready`` stays 0 and no transfer
+completes. A transfer that is under way when the reset releases gets extra wait states and is then served
+normally.
 
 Register map
 ------------
@@ -456,7 +463,10 @@ ERROR
      - CTRL.START was written while STATUS.READY was 0.
 
 Each bit is sticky, and writing 1 to it clears it. The tiles that set RANGE, REPEAT or STALE are dropped and
-affect no result.
+affect no result. RANGE, REPEAT and STALE are reported from the core through a handshake of their own. An
+event that arrives while the handshake of its kind is under way is held and sets the bit again when that
+handshake has finished. Further events in that time are merged with it. A bit that you clear can therefore
+be set again by an event that happened before the clear.
 
 Running a job
 -------------
@@ -472,9 +482,11 @@ Crossings seen at the registers
 ===============================
 
 START, DONE and errors cross between the clock domains through handshakes, so the registers follow the core
-with a delay of a few ``pclk`` cycles. The testbench must allow the bounds below. A bound of n ``pclk``
-cycles means that the register reads the new value in any transfer whose setup phase starts n rising
-``pclk`` edges or more after the event, and that a port shows its new value by the n-th rising ``pclk`` edge.
+with a delay of a few ``pclk`` cycles. The testbench must allow the bounds below. A bound of n cycles means
+that the change has been made by the n-th rising edge of that clock after the event. A read whose setup phase
+starts at or after that edge returns the new value. Each bound is the largest count seen in simulation over
+all clock phases, plus one cycle of the receiving clock for each crossing on the path, because a synchronizer
+can take one cycle more to resolve.
 
 .. list-table::
    :header-rows: 1
@@ -486,48 +498,59 @@ cycles means that the register reads the new value in any transfer whose setup p
    * - CTRL.START write accepted
      - STATUS.BUSY = 1, READY = 0, DONE = ABORTED = 0
      - next transfer
-   * - CTRL.START write accepted
-     - ``w_ready`` and ``a_ready`` are 1, and not before the write's closing edge
-     - 2 ``pclk`` cycles after the closing edge
+   * - CTRL.START write accepted, counted from the closing edge
+     - ``a_ready`` = 1, and not before the closing edge
+     - 6 ``clk`` cycles
+   * - CTRL.START write accepted, counted from the closing edge
+     - ``w_ready`` = 1, and not before the closing edge
+     - 9 ``clk`` cycles
    * - last result beat transfers
-     - STATUS.DONE = 1, BUSY = 0, READY = 1
+     - STATUS.DONE = 1, BUSY = 0, READY = 1, all at one edge
      - 5 ``pclk`` cycles
    * - first beat of an out-of-range tile transfers
-     - ERROR.RANGE = 1
+     - ERROR.RANGE = 1, unless a RANGE handshake is already under way
      - 5 ``pclk`` cycles
    * - repeated or stale tile dropped
      - ERROR.REPEAT or ERROR.STALE = 1
-     - set by the time STATUS.DONE reads 1
+     - set by the time STATUS.DONE reads 1, unless you cleared the bit during the job
    * - ``rst_n`` falls
      - STATUS.CORE_RESET = 1, READY = 0, and ABORTED = 1 if a job was in flight
      - 5 ``pclk`` cycles
-   * - ``rst_n`` rises
+   * - ``rst_n`` rises, after a reset of any length
      - STATUS.CORE_RESET = 0, and READY = 1
-     - 16 ``pclk`` cycles
+     - 12 ``pclk`` cycles
    * - ``presetn`` rises
-     - a transfer started in the next cycle completes
-     - 5 ``pclk`` cycles
+     - a transfer whose setup phase starts in the next cycle ends, with at most one extra wait state
+     - closing edge by the 5th ``pclk`` edge
 
-A repeated or stale tile is always dropped before the job's last tile is taken, because it holds a place in
-the ingress count until it is dropped. Several events of one error kind that arrive while its handshake is
-under way set the bit once, which the sticky bit cannot distinguish anyway.
+The simulated counts are 5 and 8 ``clk`` cycles for ``a_ready`` and ``w_ready``, and 4, 4, 4 and 8 ``pclk``
+cycles for DONE, RANGE, a falling and a rising ``rst_n``. The bound after ``rst_n`` rises holds one more cycle
+for the ``clk`` side of its three crossings. A repeated or stale tile is always dropped before the job's last
+tile is taken, because it holds a place in the ingress count until it is dropped.
 
 Resets
 ======
 
-A core reset (``rst_n`` low for at least three ``clk`` cycles, with ``clk`` running) ends the job, empties
-all buffers and discards all beats that the core has taken. It leaves CFG and ERROR as they are. If a job was
-requested or running, STATUS.ABORTED is set and the job produces no further result beats. STATUS.CORE_RESET
-shows the reset handshake, and READY returns once it has finished.
+A core reset (``rst_n`` low for at least two ``clk`` cycles, with ``clk`` running) ends the job, empties all
+buffers and discards all beats that the core has taken. It leaves CFG and ERROR as they are. If a job was
+requested or running, STATUS.ABORTED is set and the job produces no further result beats. DONE keeps its
+value. STATUS.CORE_RESET shows the reset handshake, and READY returns once it has finished. A core reset
+shorter than a ``pclk`` period is seen in the same way, because the core holds its reset flag until the APB
+side has acknowledged it.
 
-An APB reset (``presetn`` low for at least three ``pclk`` cycles, with ``pclk`` running) clears CFG, ERROR,
+A START that the APB side accepts just before it sees a core reset is reported ABORTED, and that job never
+runs. A job is reported ABORTED only if a core reset arrives before the APB side has seen the job end.
+
+An APB reset (``presetn`` low for at least two ``pclk`` cycles, with ``pclk`` running) clears CFG, ERROR,
 DONE and ABORTED and the APB side of the handshakes. A running job is not affected and delivers all its
 results. Its end is seen as BUSY falling and READY rising, and DONE stays 0. An error that the core reports
-across the APB reset is discarded.
+across the APB reset is discarded. If the APB reset meets a START that the core has not yet acknowledged, the
+job either runs, which is seen only as BUSY, or does not start at all. STATUS.READY is valid from the first
+cycle after an APB reset, because the levels that come from the core are synchronized by flops without reset.
 
-No reset of one domain alone sets an error bit. With both resets asserted at power-up, no control output
-(``w_ready``, ``a_ready``, ``r_valid``, ``apb_ready``, ``apb_slverr``) is unknown once both have released.
-``r_data`` is defined only while ``r_valid`` is 1.
+No reset of one domain alone sets an error bit. At power-up you must hold both resets low together for at
+least two ``pclk`` cycles. No control output (``w_ready``, ``a_ready``, ``r_valid``, ``apb_ready``,
+``apb_slverr``) is then unknown once both have released. ``r_data`` is defined only while ``r_valid`` is 1.
 
 Requests that meet
 ==================
@@ -548,15 +571,18 @@ The table lists the cases in which two requests meet on one address or resource,
        served.
    * - A partial write and a reducer read meet on a merge macro.
      - The write wins and the read waits one cycle. Results are unchanged.
-   * - A group retires in the cycle in which a tile of the group 16 above it could start.
-     - The sequencer sees head one cycle late, so the tile waits one cycle and then starts.
+   * - A group retires while a tile of the group 16 above it waits in a bank.
+     - The sequencer decides on a copy of head and the admitted bit taken from one scoreboard cycle, 2 to 3
+       cycles before a tile starts, so the tile can wait up to 3 cycles after head advances.
    * - A landing and a retirement of the same slot in one cycle.
      - Cannot happen, because a tile lands at least 64 cycles after it starts inside the window. An
        assertion checks it.
    * - A landing and a retirement of different slots in one cycle.
      - Both take effect in that cycle, and the completion test sees the landing.
    * - Two copies of one tile.
-     - The copy that starts first is used. The other is dropped and sets ERROR.REPEAT.
+     - The copy that starts first is used. The other is dropped. It sets ERROR.REPEAT, or ERROR.STALE if its
+       group has retired before it is decided on. A copy whose group retires within about 3 cycles before it
+       starts may set REPEAT instead of STALE.
    * - A tile of a retired group.
      - Dropped, sets ERROR.STALE.
    * - A tile with group >= G or slice >= S.
@@ -578,8 +604,14 @@ The table lists the cases in which two requests meet on one address or resource,
      - Not possible, because they are different addresses. Consecutive accesses take effect in order.
    * - A write of 1 to an ERROR bit at the edge at which a new error of that kind is recorded.
      - The new error is kept, and the bit reads 1.
+   * - Two errors of one kind less than a handshake apart.
+     - The second is held and sets the bit again once the first handshake has finished.
+   * - A core reset within a few ``pclk`` cycles after a job's last result beat.
+     - The job is reported either DONE or ABORTED, although all its result beats were delivered.
+   * - An APB reset during the START handshake.
+     - The job either runs, seen only as BUSY, or does not start. No error bit is set.
    * - A CFG write during a job.
      - Applies to the next START only.
    * - A beat presented across a core reset.
      - The sender withdraws it and resumes after the next START at a tile or vector boundary. Beats taken
-       in the first three edges of the reset are discarded.
+       at the first three edges of the reset are discarded.

@@ -169,7 +169,12 @@ The models needed the following decisions. They must hold in the RTL.
    and only then reads the admitted bit. Outside the window the bit belongs to
    another group.
 #. The sequencer compares a tile against ``head`` and the admitted bitmap of
-   the same cycle. It must not keep a delayed copy of ``head``.
+   the same cycle. It must not pair a delayed copy of ``head`` with a newer
+   bitmap. The RTL takes both from one scoreboard cycle and decides two to
+   three cycles later. That snapshot is safe, because an admitted bit clears
+   only when its group retires, which a stale snapshot can only report late
+   (the tile then waits or is dropped as a repeat). The model does not
+   contain this delay.
 #. Retirement clears the slot's admitted and landed bits at the edge at which
    head advances.
 #. The scoreboard keeps a ``handed`` bit for the current head. It is set with

@@ -184,7 +184,9 @@ Lanes and activation words
 Block j of the activation vector (two beats) is stored in macro A(j mod 2) at address j/2, as one 256-bit word
 with element 32j+k in bits 8k+7:8k. Address 4s+q therefore holds block 8s+2q in A0 and block 8s+2q+1 in A1,
 and the 512-bit word {A1, A0} at that address holds elements 256s+64q to 256s+64q+63. The activation scales
-are 128 flops indexed by block.
+are 128 flops indexed by block. The loader registers the macro output together with the two scales of the
+word, so the sequencer gets the activation word and its scale pair two cycles after it raises the read
+enable.
 
 The sequencer reads a bank quarter by quarter. For quarter q (0 to 3) of slice s it reads activation address
 4s+q and its two scales, and then rows r = 0 to 15 at bank address 4r+q. With four lanes, lane i takes elements
@@ -207,12 +209,17 @@ Ingress and banks
 -----------------
 
 A tile is 64 beats on the weight stream, with its tag {group, slice} on the first beat (the beat layout is in
-the interface specification). Ingress keeps a count of admitted tiles, and it takes the first beat of a tile
-only while a bank is free and the count is below G x S. It then checks the tag against the job's G and S. A
-tile whose group is G or more, or whose slice is S or more, is consumed in full without using the bank,
-dropped, sets ERROR.RANGE and is not counted. Any other tile is written into the free bank, and the count
-rises by one at its first beat. A stray tile thus also waits for a free bank, because its tag is seen only on
-its first beat.
+the interface specification). Ingress keeps a count of admitted tiles, and the pin register takes the first
+beat of a tile only while the count is below G x S. The beat then waits in the input register until a bank is
+free, and the stream stalls behind it. Ingress checks the tag against the job's G and S there. A tile whose
+group is G or more, or whose slice is S or more, is consumed in full without using a bank, dropped, sets
+ERROR.RANGE and is not counted. Any other tile is written into the free bank, and the count rises by one when
+its first beat enters the bank. A stray tile thus also needs a place in the count at the pins, because its
+tag is seen only after its first beat has been taken.
+
+The product G x S takes two cycles after the core captures G and S, and ingress gives no credit for a first
+beat in the two cycles after a start. ``w_ready`` therefore rises 4 cycles after the core accepts the START,
+while ``a_ready`` rises in the next cycle.
 
 Ingress may fill both banks while the activation vector is still loading. A bank's macro port belongs to the
 sequencer while the bank is full and to ingress otherwise. Ingress frees a bank when the sequencer reports
@@ -225,7 +232,7 @@ A row group owns slot g mod 16 of the merge buffer from the time it enters the w
 head pointer names the oldest group that has not retired, and the window covers groups head to head+15.
 
 When both banks are full, the sequencer serves the one filled first, unless that one is waiting on the window.
-At the start of a tile it tests the tag against head and the admitted bitmap (16 slots by 16 slices) in this
+Before a tile starts it tests the tag against head and the admitted bitmap (16 slots by 16 slices) in this
 order:
 
 1. A tile whose group is below head belongs to a retired group. It is dropped and sets ERROR.STALE.
@@ -234,12 +241,19 @@ order:
 3. A tile whose admitted bit is set is a repeat. It is dropped and sets ERROR.REPEAT.
 4. Any other tile sets its admitted bit and is streamed to the lanes.
 
-A dropped tile frees its bank and lowers the ingress count by one. The sequencer compares a tile with head and
-the admitted bitmap as they stand in the same cycle, both read from the scoreboard's registers, and keeps no
-delayed copy of head. Retirement clears the slot's admitted and landed bits at the edge at which head
-advances, so the sequencer sees a retirement one cycle after the reducer reports it, and never early. Because
-the admitted bit is set when a tile starts and cleared only when its slot retires, a repeat can never land in a
-slot that has passed to another group. Of two copies of one tile, the one that starts first is used.
+A dropped tile frees its bank and lowers the ingress count by one. The admitted bit is read combinationally
+from the scoreboard's registers, and the sequencer registers it together with head of the same cycle, so the
+pair always comes from one scoreboard cycle. It decides on that pair 2 to 3 cycles before the tile's first
+bank read, and keeps no other copy of head. Every decision discards the pair, and the next decision waits for
+a fresh one. Retirement clears the slot's admitted and landed bits at the edge at which head advances.
+
+The pair can only be out of date in a safe direction. An admitted bit is set by a start, which forces a fresh
+pair, and is cleared only by a retirement, which needs every slice of the group admitted. A tile read as
+admitted is therefore dropped either way, and a repeat whose group retires within about 3 cycles before it
+starts is reported as REPEAT rather than STALE. A tile beyond the window may wait up to 3 cycles after head
+has advanced. Because the admitted bit is set when a tile starts and cleared only when its slot retires, a
+repeat can never land in a slot that has passed to another group. Of two copies of one tile, the one that
+starts first is used.
 
 End of a job on the weight stream
 ---------------------------------
@@ -268,8 +282,9 @@ Scoreboard and reduction
 ========================
 
 Each merge macro m holds rows 4m to 4m+3 of a tile's partials, row 4m+k in bits 32k+31:32k, at address
-16(g mod 16) + s. The staging register collects the 16 partials of a tile and writes each macro once. After
-the fourth write the merge buffer reports a landing (slot, slice) to the scoreboard.
+16(g mod 16) + s. The staging register collects four row partials at a time and writes each macro once per
+tile, as soon as rows 4m to 4m+3 are in. After the fourth write the merge buffer reports a landing (slot,
+slice) to the scoreboard.
 
 In each cycle the scoreboard can take one landing and one retirement from the reducer. In the same cycle it
 records the landing, clears the retiring slot's landed and admitted bits, advances head, and tests whether the
@@ -282,11 +297,12 @@ latency from a tile's last bank read to its landing must stay below one tile (64
 
 The reducer reads the four merge macros in parallel at address 16 x slot + s, for s = 0 to S-1. Each macro has
 its own pipelined FP32 adder, which evaluates the tree of `Reduction tree`_ for the macro's four rows in turn,
-all rows following the same sequence of operations. An S = 16 group thus takes about 64 cycles. The slot
-retires when the last read of its group has been issued, and it can be reallocated to group g+16 in that
-cycle. The merge macros are single-port, so a partial write takes priority and a reducer read that meets it
-waits one cycle. The output buffer holds one group (four beats). The reducer issues the last read of a group,
-and so retires it, only when the output buffer can take that group.
+all rows following the same sequence of operations. An S = 16 group thus takes about 64 cycles. The
+reducer's ``retire`` pulse is registered and comes one cycle after the last read of the group has been
+granted. Head advances at the end of that cycle, and the slot can then be given to group g+16. The merge macros
+are single-port, so a partial write takes priority and a reducer read that meets it waits one cycle. The output
+buffer holds one group (four beats). The reducer issues the last read of a group, and so retires it, only when
+the output buffer can take that group.
 
 Errors
 ======
@@ -306,11 +322,11 @@ Errors do not corrupt another tile or result. Each error kind sets its own stick
      - ingress, first beat
      - All 64 beats consumed and dropped. Not counted.
    * - REPEAT
-     - Admitted bit already set when the tile starts.
+     - Admitted bit set in the pair the sequencer decides on.
      - sequencer
      - Bank freed, ingress count lowered by one.
    * - STALE
-     - Tile group below head when the tile starts.
+     - Tile group below head in the pair the sequencer decides on.
      - sequencer
      - Bank freed, ingress count lowered by one.
    * - START_REJECTED
@@ -326,14 +342,15 @@ Job lifecycle
 
 1. While the core is idle, STATUS.READY is 1. You program CFG and write CTRL.START.
 2. The APB side captures CFG, raises the start request and shows STATUS.BUSY. DONE and ABORTED are cleared.
-3. The core accepts the request, captures S and G, and opens ``w_ready`` and ``a_ready``. Tiles and
-   activation beats that were waiting before START are then taken.
+3. The core accepts the request, captures S and G, and opens ``a_ready`` in the next cycle and ``w_ready``
+   4 cycles after acceptance. Tiles and activation beats that were waiting before START are then taken.
 4. The activation loader takes exactly 16S beats and closes ``a_ready``. Compute starts once the whole vector
    is loaded. Ingress keeps filling banks meanwhile.
 5. Tiles are computed, their partials land, and complete groups are reduced in group order. The 4G result
    beats leave on the result port.
-6. The job ends when the last result beat transfers. The APB side then sets STATUS.DONE, clears BUSY and,
-   once the core shows that it accepts again, sets READY.
+6. The job ends when the last result beat transfers. The APB side sets STATUS.DONE and clears BUSY once it
+   has seen the core idle (acknowledge and busy both low) in two successive ``pclk`` cycles. READY rises at
+   the same edge.
 
 A new job can start only when the core is idle, and a START written earlier is rejected. Tiles and activation
 beats of the next job may wait on their ports before its START.
@@ -345,6 +362,11 @@ Every register resets synchronously, because the ASAP7 scan flops have no asynch
 goes through ``naxos_reset_sync``, which asserts within two edges of its clock after the pin falls and releases
 two edges after the pin rises. The clocks must run during reset. Every clock gate opens while its domain's reset
 is asserted (its enable is the registered enable OR the reset), so gated registers take their reset value.
+
+The two synchronizer flops and the flop that makes ``rst_core`` hold the active-low level and have no reset
+of their own. A simulation that starts with every flop at 0 therefore starts in reset in both domains. One
+cycle of a reset is enough for every register, so a pin needs to be sampled low at a single edge. The
+interface specification asks for two cycles, which makes that sampling certain.
 
 In the core domain the synchronizer output is ``rst_port``, and ``rst_core`` is ``rst_port`` delayed by one
 more flop. The port handshake registers (``w_ready``, ``a_ready``, ``r_valid`` and the input capture and skid
@@ -409,19 +431,34 @@ Clock-domain crossings
      - ``job_busy`` and ``core_accepting`` through ``naxos_sync``.
    * - errors RANGE, REPEAT, STALE
      - clk to pclk
-     - A four-phase pair ``err_req[k]`` and ``err_ack[k]`` for each kind. Events while the request is up are
-       merged.
+     - A four-phase pair ``err_req[k]`` and ``err_ack[k]`` for each kind. Events during a handshake are held
+       for a second one.
+
+The synchronizers of the crossings have no reset. After a reset of one domain its logic thus sees the true
+levels of the other domain from the first cycle, and no reset value can pose as a request or a withdrawn
+acknowledge.
 
 The core arms itself after a reset only when its reset flag has been acknowledged and cleared, it has seen
 ``rst_ack`` low again, and it has seen ``start_req`` low. It accepts a start when it is armed, not busy, and
-the synchronized ``start_req`` is 1. ``core_accepting`` is armed AND NOT ``job_busy`` AND NOT ``start_ack``.
-With this rule a core reset shorter than a ``pclk`` period is still seen, and a start is not executed twice
-or executed and reported aborted.
+the synchronized ``start_req`` is 1. ``core_accepting`` is armed AND NOT ``job_busy`` AND NOT ``start_ack``,
+registered. With this rule a core reset shorter than a ``pclk`` period is still seen, and a start is not
+executed twice or executed and reported aborted. The APB side can still accept a START after the core has
+been reset and before the flag has crossed. The flag then aborts it, and the core, which is not armed, never
+runs it.
+
+The APB side ends a job (sets DONE) only when it has seen the core idle in two successive cycles. A core reset
+clears ``start_ack`` and ``job_busy`` and sets the flag at one edge, and the three levels can cross one
+``pclk`` cycle apart. The second cycle lets the flag arrive, so the job is reported ABORTED and not DONE. DONE
+is thus set one ``pclk`` cycle later than the bare handshake would set it.
 
 The APB side sets an error bit when it sees a request high and its acknowledge low, and only if it is armed
-for that kind. It raises the acknowledge in all cases. After an APB reset no kind is armed, so a request that
-was up across the reset is acknowledged without setting the bit. After a core reset all error requests are 0.
-Neither reset alone can therefore create a false error.
+for that kind. It raises the acknowledge in all cases, and it is armed from the first cycle in which it sees
+the request low. After an APB reset no kind is armed, so a request that was up across the reset is
+acknowledged without setting the bit. After a core reset all error requests are 0. Neither reset alone can
+therefore create a false error. An event that arrives while the request of its kind is up, or while the
+acknowledge is still high, is held in a pending bit and raises a second request once the handshake has
+finished. Events that meet in the pending bit merge. A new event at the edge of an ERROR write that clears
+its bit wins, so the bit stays set.
 
 Modes
 -----
@@ -451,7 +488,8 @@ Clock gating
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``naxos_clock_gate``, each driven from a registered enable.
 They gate the activation scale flops, the activation word register, the lane pipelines, the row accumulators,
-the staging register and the APB registers.
+the staging register, the reducer's leaf and stack registers, the CFG register and, with three lanes, the
+sequencer's copy of the previous activation word.
 
 Memories
 ========
