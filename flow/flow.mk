@@ -1,0 +1,99 @@
+# Layout flow
+
+SYNTH_NETLIST ?= build/synth/naxos_gemv.v
+SYNTH_SDC ?= constraints/naxos_gemv_func.sdc
+PLACED_NETLIST ?= build/flow/naxos_gemv_placed.v
+
+FLOW_BUILD = build/flow
+FLOW_KEYS = $(FLOW_BUILD)/keys
+ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/naxos_gemv/base
+PLACED_DEF = $(FLOW_BUILD)/place/naxos_gemv.def
+FINAL_DIR = $(FLOW_BUILD)/final
+LAYOUT_PICTURE = $(FLOW_BUILD)/naxos_gemv.png
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC))
+
+# Run one of the project's own scripts with the flow's settings and libraries
+# $(1) script, $(2) log name
+flow_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+# Tool settings that the layout depends on, hashed with the input files
+FLOW_SETTINGS = $(OPENROAD_EXE) $(CTS_SKEW_ARGS)
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk \
+	flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_KEYS)/floorplan $(wildcard constraints/*.sdc) flow/pins.tcl flow/scan_stitch.tcl \
+	flow/check_place.tcl flow/write_views.tcl
+CTS_INPUTS = $(FLOW_KEYS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+ROUTE_INPUTS = $(FLOW_KEYS)/cts
+FINAL_INPUTS = $(FLOW_KEYS)/route
+
+# Run a stage only when the content of its inputs has changed
+# $(1) stage, $(2) input files, $(3) result that must exist, $(4) commands
+define flow_stage
+	@mkdir -p $(FLOW_KEYS)
+	@key=$$({ cat $(2); echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(3) ] && [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1) 2>/dev/null)" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  echo "flow: running $(1)"; \
+	  rm -f $(FLOW_KEYS)/$(1); \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"; \
+	  echo $$key > $(FLOW_KEYS)/$(1); \
+	fi
+endef
+
+.PHONY: floorplan place cts route final picture check-floorplan
+
+floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC)
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS_RESULTS)/2_floorplan.odb, \
+	  rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_RESULTS) && \
+	  cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v && \
+	  cp $(SYNTH_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS_MAKE) do-1_synth do-floorplan)
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),$(PLACED_DEF), \
+	  $(ORFS_MAKE) do-place && \
+	  FLOW_DEF=$(abspath $(PLACED_DEF)) FLOW_NETLIST=$(abspath $(PLACED_NETLIST)) \
+	    $(call flow_script,flow/write_views.tcl,3_6_write_views) && \
+	  $(call flow_script,flow/check_place.tcl,3_7_check_place))
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(ORFS_RESULTS)/4_cts.odb, \
+	  $(ORFS_MAKE) do-cts)
+
+route: cts
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb, \
+	  $(ORFS_MAKE) do-route)
+
+final: route
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/naxos_gemv.gds, \
+	  $(ORFS_MAKE) do-finish do-gds && \
+	  mkdir -p $(FINAL_DIR) && \
+	  cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/naxos_gemv.odb && \
+	  cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/naxos_gemv.def && \
+	  cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/naxos_gemv.v && \
+	  cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/naxos_gemv.sdc && \
+	  cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/naxos_gemv.gds)
+
+# Picture of the latest layout
+# The open OpenROAD draws it, since the router's own build has no drawing.
+picture:
+	@def=$$(ls -t $(FINAL_DIR)/naxos_gemv.def $(PLACED_DEF) 2>/dev/null | head -n 1); \
+	if [ -z "$$def" ]; then echo "flow: no layout to draw, run make place first"; exit 1; fi; \
+	echo "flow: drawing $$def"; \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$def LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
+	  openroad -exit -no_splash -no_init flow/picture.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	CHECK_DEF=$(abspath $(PLACED_DEF)) CHECK_CONFIG=$(abspath flow/config.mk) \
+	  CHECK_CHAINS=$(abspath $(FLOW_BUILD)/scan/scan_chains.txt) \
+	  $(call flow_script,scripts/check_floorplan.tcl,3_8_check_floorplan)
