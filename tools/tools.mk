@@ -43,17 +43,28 @@ CELL_LIBS = $(foreach vt,LVT SLVT, \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram7_64x256.lib fakeram7_64x21.lib fakeram_256x128.lib)
 
-.PHONY: synth eqcheck-synth eqcheck-placed cell-models
+.PHONY: synth eqcheck-synth eqcheck-placed eqcheck-final cell-models
 
 # Synthesis
-synth: $(SYNTH_NETLIST)
+# The netlist is remade when the content of its inputs changes, and the key is
+# taken before the run, so an edit during a run remakes it next time.
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+synth:
 	@mkdir -p $(SYNTH_DIR)
-	rm -rf $@ $(SYNTH_DIR)/stages
-	printf '%s\n' $(abspath $(SYNTH_RTL)) > $(SYNTH_DIR)/rtl.f
-	set -o pipefail; $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(LANES) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	cp $(SYNTH_SDC) $(SYNTH_DIR)/naxos_gemv.sdc
+	@key=$$( { cat $(SYNTH_INPUTS); echo "LANES=$(LANES)"; } | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(SYNTH_NETLIST) ] && [ "$$key" = "$$(cat $(SYNTH_DIR)/key 2>/dev/null)" ]; then \
+	  echo "synth: netlist is up to date"; \
+	else \
+	  rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/key $(SYNTH_DIR)/stages; \
+	  printf '%s\n' $(abspath $(SYNTH_RTL)) > $(SYNTH_DIR)/rtl.f; \
+	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(LANES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	  test -s $(SYNTH_NETLIST); \
+	  cp $(SYNTH_SDC) $(SYNTH_DIR)/naxos_gemv.sdc; \
+	  echo $$key > $(SYNTH_DIR)/key; \
+	fi
+
+$(SYNTH_NETLIST): synth
 
 # Equivalence of a netlist with the RTL, with scan held off. Only exit 0 passes.
 # The checker refuses links and inputs in its own folder, so it runs in the
@@ -74,6 +85,9 @@ eqcheck-synth: $(SYNTH_NETLIST)
 
 eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-placed,$(PLACED_NETLIST))
+
+eqcheck-final: $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-final,$(FINAL_DIR)/naxos_gemv.v)
 
 # Cell models without delays for gate-level simulation
 cell-models: $(CELL_MODELS)
