@@ -1,0 +1,51 @@
+# Naxos-GEMV build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/naxos_gemv.toml
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+include scripts/own_checks.mk
+
+.PHONY: help ci model-selftest function early signoff signoff-run
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks"
+	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make model       protocol models (outside CI)"
+
+# Checks on every landing
+ci: model-selftest function place eqcheck-placed early check-floorplan
+	@echo "ci: every step passed"
+
+# Reference model against its hand-derived cases
+model-selftest:
+	@mkdir -p build/model-selftest
+	$(SIM_FOUR_STATE) model/naxos_ref_pkg.sv tests/model_selftest.sv --top model_selftest --seed 1 \
+	  | tee build/model-selftest/run.log
+
+# Specification checks of the RTL and its testbench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Full sign-off from a clean checkout
+# Each part runs even when an earlier one fails, and any failure fails the target.
+signoff: final
+	$(MAKE) --no-print-directory -k signoff-run eqcheck-final own-checks
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff-run.log
