@@ -20,6 +20,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
 
 # Checks on every landing

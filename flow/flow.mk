@@ -97,3 +97,43 @@ check-floorplan: place
 	CHECK_DEF=$(abspath $(PLACED_DEF)) CHECK_CONFIG=$(abspath flow/config.mk) \
 	  CHECK_CHAINS=$(abspath $(FLOW_BUILD)/scan/scan_chains.txt) \
 	  $(call flow_script,scripts/check_floorplan.tcl,3_8_check_floorplan)
+
+# Hand-off views of the final layout
+# Each corner's timing model is written in a session of its own.
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow fast
+VIEWS_SDC = $(VIEWS_DIR)/work/naxos_gemv_model.sdc
+VIEWS_INPUTS = $(FLOW_KEYS)/final flow/config.mk flow/views.tcl $(wildcard constraints/*.sdc)
+VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	VIEWS_DB=$(abspath $(FINAL_DIR)/naxos_gemv.odb) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+	VIEWS_SPEF=$(ORFS_RESULTS)/6_final.spef VIEWS_GDS=$(abspath $(FINAL_DIR)/naxos_gemv.gds) \
+	VIEWS_NETLIST=$(abspath $(FINAL_DIR)/naxos_gemv.v) VIEWS_MODE_SDC_FILES="$(abspath $(wildcard constraints/*.sdc))"
+
+.PHONY: views eco
+
+views: final
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_DIR)/naxos_gemv.lef, \
+	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/work && \
+	  grep -v '^set_driving_cell' constraints/naxos_gemv_func.sdc > $(VIEWS_SDC) && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEWS_ENV) VIEW_CORNER=$$corner \
+	      $(call flow_script,flow/views.tcl,views_$$corner) LOG_DIR=$(abspath $(VIEWS_DIR)/logs) || exit 1; \
+	  done && \
+	  $(VIEWS_ENV) VIEW_CORNER= $(call flow_script,flow/views.tcl,views) LOG_DIR=$(abspath $(VIEWS_DIR)/logs))
+
+# Timing ECO on the routed design
+# The GDS comes from the flow's own merge step, pointed at the ECO's folder.
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_DB ?= $(ORFS_RESULTS)/6_final.odb
+ECO_SDC ?= $(ORFS_RESULTS)/6_final.sdc
+ECO_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+ECO_INPUTS = $(ECO_DB) $(ECO_SDC) $(ECO_SPEF) flow/config.mk flow/eco.tcl
+
+eco: final
+	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_DIR)/6_final.gds, \
+	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) && \
+	  ECO_DIR=$(abspath $(ECO_DIR)) ECO_DB=$(abspath $(ECO_DB)) ECO_SDC=$(abspath $(ECO_SDC)) \
+	    ECO_SPEF=$(abspath $(ECO_SPEF)) \
+	    $(call flow_script,flow/eco.tcl,eco) LOG_DIR=$(abspath $(ECO_DIR)/logs) && \
+	  $(ORFS_MAKE) do-gds RESULTS_DIR=$(abspath $(ECO_DIR)) OBJECTS_DIR=$(abspath $(ECO_DIR)/objects) \
+	    LOG_DIR=$(abspath $(ECO_DIR)/logs))

@@ -7,7 +7,7 @@ SCAN_CHAIN_REPORT ?= build/flow/scan/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff/naxos_gemv
 CHECKS_OPENROAD = openroad -exit -no_splash -no_init -threads 4
 
-OWN_CHECKS = scan-shift vt-share loop-slack outline four-state four-state-skip-reset throughput
+OWN_CHECKS = scan-shift vt-share loop-slack outline four-state four-state-skip-reset throughput clock-report
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -70,6 +70,19 @@ four-state-skip-reset:
 # Workload throughput from the sign-off report
 throughput:
 	$(call run_own_check,throughput,python3 scripts/throughput.py $(SIGNOFF_OUT)/report.json signoff/naxos_gemv.limits.toml)
+
+# Clock tree insertion delay, skew and size at SS and FF
+# It reads the final database, which the open OpenROAD cannot, so it runs in the flow's own tool.
+CHECKS_DB ?= $(FINAL_DIR)/naxos_gemv.odb
+CLOCK_REPORT_CLOCKS ?= clk pclk
+CLOCK_REPORT_COMMAND = for corner in SS FF; do \
+	  CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=constraints/naxos_gemv_func.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_NAMES="$(CLOCK_REPORT_CLOCKS)" CLOCK_WORK_DIR=$(CHECKS_DIR)/clock-report \
+	  $(OPENROAD_EXE) -exit -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
+	done
+
+clock-report:
+	$(call run_own_check,clock-report,$(CLOCK_REPORT_COMMAND))
 
 # Run every check, then write the summary table
 # A check that fails leaves the others running, and a check without a result counts as failed.
