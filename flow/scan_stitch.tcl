@@ -188,8 +188,9 @@ proc output_net {inst} {
 
 # Drive a scan output port from the chain's last flop
 # Synthesis ties the port low through a buffer or a tie cell. The buffer is kept and moved to the chain,
-# a tie cell is replaced by a new buffer, and ties left without a load are removed.
-proc drive_scan_output {port net near} {
+# a tie cell is replaced by a new buffer, and ties left without a load are removed. The new buffer's name
+# has no brackets, because the parasitics reader does not match escaped instance names.
+proc drive_scan_output {port net near buffer_name} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set driver ""
@@ -211,7 +212,7 @@ proc drive_scan_output {port net near} {
     $buffer_input connect $net
   } elseif {[string match TIE* $master_name]} {
     odb::dbInst_destroy $inst
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port}_scan_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}$near
@@ -254,7 +255,7 @@ foreach members $chains {
     set net [output_net $inst]
   }
   set last [lindex $members end]
-  drive_scan_output "scan_out\[$chain\]" $net [location $last]
+  drive_scan_output "scan_out\[$chain\]" $net [location $last] "scan_out_buffer_$chain"
 
   # Each SDFH shifts out through QN, so the chain inverts once per flop.
   set clock [expr {$chain == $pclk_chain ? "pclk" : "clk"}]
