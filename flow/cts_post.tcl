@@ -63,9 +63,13 @@ proc parent_net {net} {
 }
 
 # Hang each SRAM two buffers above the nearest register leaf of its own clock
-# The SRAMs then take their edge about two buffer delays before their registers. Their inputs need 50 ps
+# The SRAMs then take their edge about one buffer delay before their registers. Their inputs need 50 ps
 # of hold, while the paths into them have over 400 ps of setup slack, so this early edge replaces
-# thousands of hold buffers and also helps the read paths.
+# thousands of hold buffers and also helps the read paths. Each SRAM gets a buffer of its own next to the
+# tap's driver, because the long wire to a macro pin hung straight on a mid-level tree net slowed the
+# registers below that net by about 100 ps and broke the port register skew.
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
 foreach item $::sram_clock_pins {
   lassign $item inst_name net_name
   set inst [$block findInst $inst_name]
@@ -87,9 +91,19 @@ foreach item $::sram_clock_pins {
     }
   }
   set tap [parent_net [parent_net $best]]
-  $clock_pin connect $tap
-  utl::info FLW 933 "clocked $inst_name from [$tap getName], above [$best getName]"
+  set buffer_name "sram_clock_buffer_$sram_index"
+  incr sram_index
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  set sram_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  $buffer setLocation {*}[driver_location $tap]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "clocked $inst_name through $buffer_name from [$tap getName], above [$best getName]"
 }
+global_connect
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
