@@ -5,8 +5,9 @@ Naxos-GEMV design review
 The plan was reviewed before any design work by working concrete cases through it: ordinary operation, the
 limits, errors and mode changes, and the area, pin and timing budgets. The findings R1 to R11 below were
 fixed in the plan. A second review of the revised plan found S1 to S5, which are fixed in the specification
-and the interface specification. Each fix has a covering test or run. The testbench runs are named by their
-plusarg, and the state column shows whether the test exists yet.
+and the interface specification. Each fix names the test or run that covers it. The testbench runs are named
+by their plusarg, and the state column shows whether the test exists. A row marked "not covered" gives the
+reason in its covering column.
 
 Findings
 ========
@@ -60,8 +61,10 @@ Findings
        they get no edge and keep their old value, or stay unknown at power-up.
      - serious
      - Each clock gate opens while its domain's reset is asserted.
-     - ``+test=apb_reset``, ``+test=registers``, four-state reset simulation
-     - planned
+     - ``+test=apb_reset`` (CFG reads 0 in the first APB cycle after an APB reset in mid-job),
+       ``+test=registers`` (CFG reads 0 after power-up and after an APB reset alone). The four-state reset
+       check of the project reads no CFG, and covers only the control outputs.
+     - written
    * - R6
      - The activation load was missing from the bubble list. Compute waits for all 16S beats while ingress
        has filled both banks by cycle 128, which costs 130 to 190 cycles per job.
@@ -74,8 +77,9 @@ Findings
        and 42, giving 88 cycles per tile instead of 86.
      - minor
      - The sequencer keeps the current and the next activation word.
-     - ``+test=workload`` with LANES = 3, outside CI
-     - planned
+     - ``+test=workload`` takes 86-cycle tiles when the ID register reports three lanes, but no target
+       builds the testbench with LANES = 3, so the three-lane rate is not checked.
+     - not covered
    * - R8
      - Error events crossing as one-cycle levels are missed by ``pclk`` nine times in ten.
      - minor
@@ -88,8 +92,10 @@ Findings
        ``rst_n`` falls.
      - minor
      - The rule counts from the cycle in which the synchronized reset asserts.
-     - ``+test=core_reset``, ``+test=short_reset``
-     - planned
+     - ``+test=short_reset`` (core resets of 3 to 5 ``clk`` cycles), ``+test=core_reset``. After every core
+       reset the testbench checks ``w_ready``, ``a_ready`` and ``r_valid`` low from the third edge after
+       ``rst_n`` falls until the next START.
+     - written
    * - R10
      - With G = 4 a stray tile of group 200 fails the window test for ever and blocks the stream.
      - minor
@@ -101,8 +107,9 @@ Findings
        band. A 10 um channel cannot hold 256 vertical wires on M5 alone.
      - minor
      - Channels are sized from the bands and the vertical layers M5 and M7, with room for hold buffers.
-     - first floorplan global route, with the congestion map at the pin edges in its run record
-     - planned
+     - global route of the floorplan (run record First layout): 54 overflowing gcell edges, all with free
+       tracks, and 0 detailed-routing violations
+     - done
    * - S1
      - After a core reset alone the weight stream resumes in the middle of a tile, so ingress takes the rest
        of that tile as a new tile with a wrong tag.
@@ -124,24 +131,28 @@ Findings
      - serious
      - Ingress counts admitted tiles, less those dropped as repeated or stale, and holds ``w_ready`` low at
        the first beat of a tile while the count is G x S, so a tile of the next job waits for its START.
-     - ``+test=back_to_back``, ``+test=errors`` (G = 1, S = 2 with tiles (0,0), (0,0), (0,1))
-     - planned
+     - ``+test=back_to_back`` (the next job's tile waits on the port during a job, and G = 1, S = 2 with
+       tiles (0,0), (0,0), (0,1) sent before the vector), ``+test=errors`` (stale and repeated tiles dropped
+       while the job's remaining tiles are still taken)
+     - written
    * - S4
      - A reset of one domain alone, with an error handshake under way, sets a false error bit.
      - minor
      - Each error kind has a four-phase pair. The APB side sets the bit only when armed for that kind, and an
        APB reset disarms it.
-     - ``+test=core_reset``, ``+test=apb_reset`` (RANGE error, clear, then each reset alone, ERROR stays 0)
-     - planned
+     - ``+test=apb_reset`` (stale, out-of-range and repeated tiles while ``presetn`` is low, ERROR stays 0,
+       and RANGE is recorded again after a later APB reset), ``+test=registers`` (RANGE error, clear, then
+       each reset alone, ERROR stays 0). No run resets the core during an error handshake.
+     - written
    * - S5
      - ``w_ready`` is still high in the first cycle of reset, so a beat transfers while the logic behind it
        is in reset.
      - serious
      - The port registers reset from ``rst_port`` and the rest of the core from ``rst_core``, one cycle
        later. A beat taken at the first reset edge is discarded.
-     - ``+test=core_reset`` (``w_ready``, ``a_ready``, ``r_valid`` low from the third edge after ``rst_n``
-       falls, next job checked)
-     - planned
+     - ``+test=core_reset`` (reset while a weight beat is taken, ``w_ready``, ``a_ready`` and ``r_valid``
+       low from the third edge after ``rst_n`` falls, next job checked)
+     - written
 
 Checked and found sound
 =======================

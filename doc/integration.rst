@@ -11,27 +11,40 @@ ports and registers are specified in the interface specification, and the functi
 Views
 =====
 
+You build the views with ``make views``, which writes them into ``build/flow/views/`` from the final layout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 30 56
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``naxos_gemv.gds``
      - Full layout with the SRAM macros merged in.
    * - LEF
+     - ``naxos_gemv.lef``
      - Abstract with the outline, signal pins, supply pins on M9 and routing obstructions.
    * - Liberty
-     - Timing model of the ``func`` mode for the SS corner (setup) and the FF corner (hold).
+     - ``naxos_gemv_slow.lib``, ``naxos_gemv_fast.lib``
+     - Timing models of the ``func`` mode for the SS corner (setup) and the FF corner (hold). Each corner is
+       written in a session of its own, from the ``func`` SDC without its driving cells.
    * - netlist
+     - ``naxos_gemv.v``
      - Final Verilog netlist of the routed block, scan chains included, with the macros as black boxes.
    * - SPEF
-     - Parasitics of the routed block for each corner.
+     - ``naxos_gemv_slow.spef``, ``naxos_gemv_fast.spef``
+     - Parasitics of the routed block from the flow's own extraction. One RC set serves both corners, so the
+       two files are the same.
    * - SDC
+     - ``naxos_gemv_func.sdc``, ``naxos_gemv_shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes.
 
-The Makefile builds these views from a clean checkout. The SRAM macros have typical-only timing views, so the
-macro timing inside the Liberty model, and any figure that rests on it, is an estimate.
+Note that the Liberty models leave out the ``set_max_delay`` exceptions given with ``-through`` or ``-to``,
+which are the bounds on the clock crossings and the reset inputs. The models can therefore be tighter than
+the block itself. The SRAM macros have typical-only timing views, so the macro timing inside the Liberty
+model, and any figure that rests on it, is an estimate.
 
 Clocks and resets
 =================

@@ -534,12 +534,14 @@ models of all three macros for simulation.
 Floorplan and clocking
 ======================
 
+The figures below are those of the implemented layout. A measured figure names the run record it comes from.
+
 Outline
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 30 28 42
 
    * - Item
      - Value
@@ -547,36 +549,114 @@ Outline
    * - macro area
      - 11,966 um2
      - 4 x 1,556.1 + 2 x 61.7 + 4 x 1,404.5
-   * - cell area
-     - 6,000 um2
-     - 50,000 cells at 0.12 um2 (estimate)
+   * - cell area at first synthesis
+     - 5,587 um2
+     - four-lane netlist (the first estimate was 6,000 um2, 50,000 cells at 0.12 um2)
+   * - scan swap
+     - 703 um2
+     - every register replaced by its scan twin
    * - core area at 56% utilization
-     - 32,080 um2
-     - (11,966 + 6,000) / 0.56
-   * - core at 3:2
-     - 219.4 x 146.3 um
-     - 4,063 sites of 0.054 um by 542 rows of 0.27 um
-   * - area outside the macros
-     - 20,100 um2
-     - cells fill about 30% of it before halos and channels
+     - 32,600 um2
+     - (11,966 + 5,587 + 703) / 0.56
+   * - placement grid
+     - 2.16 um
+     - common multiple of the 0.27 um row and the 0.048 um M4 pitch, so every macro pin lands on an M4 track
+   * - core
+     - 221.40 x 146.88 um (32,519 um2, aspect 1.51)
+     - The height holds the two 46.8 um activation macros with the 84 um merge block between the read bands
+       of A1 and A0. The width then gives about 32,600 um2.
+   * - die
+     - 225.72 x 151.20 um (34,129 um2, aspect 1.49)
+     - core inside a 2.16 um ring
+   * - utilization
+     - 56.1% at floorplan, 59.4% final
+     - (11,966 + 5,587 + 703) / 32,519 at floorplan, final (Sign-off run 2)
 
-You recompute the core from the first synthesis's cell area with the same utilization and aspect ratio, and
-the outline is then fixed at RTL freeze.
+The core starts one grid step in from the die corner, so rows and M4 tracks line up from its origin. If you move
+a macro, keep its lower edge on the 2.16 um grid.
 
 Macro placement
 ---------------
 
-Macros are placed R0 or MY only, on the placement grid and with halos. Signals cross them on M5 to M7.
+Every SRAM has all its pins on its left edge, on M4. A macro placed R0 therefore has its pin edge facing west,
+and one placed MY has it facing east. Each macro has a 2.16 um halo on every side.
 
-* West column: weight bank 0 above bank 1, mirrored so that their pin edges face east. Each 64x21 sits above or
-  below its 64x256 with its pin edge on the same line. Ingress sits in the gap between the two banks, next to
-  the west pins.
-* Centre: bank read registers, activation word register, the four lanes (two above and two below the midline,
-  lanes 0 and 1 nearer A0), block scalers and row accumulator.
-* East column: activation macros A0 and A1 along the east edge, pin edges facing west.
-* Between the centre and the east column: the merge buffer as two facing pairs (``u_merge0`` mirrored facing
-  ``u_merge1``, ``u_merge2`` mirrored facing ``u_merge3``). The staging register, scoreboard and reducer sit in
-  the channels between each pair, and the result port registers near the east pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 12 18
+
+   * - Macro
+     - Instance
+     - Lower-left corner (um)
+     - Orientation
+     - Pin edge faces
+   * - bank0
+     - ``u_bank0`` (64x256)
+     - 2.16, 101.52
+     - MY
+     - east
+   * - bank1
+     - ``u_bank1`` (64x256)
+     - 2.16, 2.16
+     - MY
+     - east
+   * - bank0_scale
+     - ``u_bank0_scale`` (64x21)
+     - 29.862, 86.40
+     - MY
+     - east
+   * - bank1_scale
+     - ``u_bank1_scale`` (64x21)
+     - 29.862, 51.84
+     - MY
+     - east
+   * - act0
+     - ``u_act_loader/u_act0`` (64x256)
+     - 190.296, 101.52
+     - R0
+     - west
+   * - act1
+     - ``u_act_loader/u_act1`` (64x256)
+     - 190.296, 2.16
+     - R0
+     - west
+   * - merge0
+     - ``u_merge_buf/u_merge0`` (256x128)
+     - 69.336, 17.28
+     - MY
+     - east
+   * - merge1
+     - ``u_merge_buf/u_merge1`` (256x128)
+     - 104.436, 17.28
+     - R0
+     - west
+   * - merge2
+     - ``u_merge_buf/u_merge2`` (256x128)
+     - 125.496, 17.28
+     - MY
+     - east
+   * - merge3
+     - ``u_merge_buf/u_merge3`` (256x128)
+     - 160.596, 17.28
+     - R0
+     - west
+
+The units are arranged around the macros as follows:
+
+* West column. Weight bank 0 sits at the top of the core and bank 1 at its lower corner. Each scale macro sits
+  against its bank, on the bank's pin line, bank0_scale below bank 0 and bank1_scale above bank 1. Ingress
+  sits in the gap between the two banks, next to the west pins.
+* East column. A0 is at the top and A1 at the bottom, on the same rows as the banks. A0 feeds lanes 0 and 1.
+* Merge block. The four merge macros form two facing pairs (merge0 facing merge1, merge2 facing merge3), and
+  merge1 and merge2 stand back to back, so only their halos lie between them. The block fits between the read
+  bands of A1 and A0, so both 256-bit read buses run west beside it on M4 rather than over it. It stands as high
+  as A0's read band allows, because the strip under it was the most crowded at global route. Raising it by one
+  grid step halved the overflow there, from 135 to 68 gcell edges (First layout).
+* Centre. The bank read registers, the activation word register, the four lanes (lanes 0 and 1 nearer A0), the
+  block scalers and the row accumulator are placed between the west column and the merge block.
+* Channels. The staging register, scoreboard and reducer sit in the two pair channels. The activation loader,
+  the hold buffers of the activation macros' inputs and the result port registers sit in the activation
+  channel, near the east pins.
 
 Channels
 --------
@@ -584,11 +664,12 @@ Channels
 The pin edge of a 64x256 carries 521 signal pins. ``rd_out`` fills every M4 track of a 12.24 um band (0.05 to
 12.29 um from the macro's origin) and ``wd_in`` all tracks of a second band (19.54 to 31.78 um). Where such a
 band's 256 wires turn north or south, the channel in front of it needs 256 vertical tracks, so it is sized
-from the vertical layers and not from the edge length.
+from the vertical layers and not from the edge length. In the activation channel only the write-data band
+turns, because the read buses run west beside the merge block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 18 48
 
    * - Item
      - Value
@@ -602,45 +683,102 @@ from the vertical layers and not from the edge length.
    * - M5 and M7 together
      - 36.5 per um
      - M3 (pitch 0.036 um) left to the cells' own wiring
-   * - usable for signals
-     - 16.4 per um
-     - half kept free by the global router's layer adjustment, 10% for power straps
-   * - vertical tracks for one band
-     - 15.6 um
-     - 256 / 16.4
-   * - hold buffers for one macro's inputs
-     - 2.6 um
-     - 264 inputs x 0.073 um2 (BUFx2) at 60% density over the 12.24 um band
-   * - channel in front of a 64x256 pin edge
-     - 20 um
-     - 15.6 + 2.6, rounded up
-   * - channel between a facing 256x128 pair
-     - at least 10 um
-     - 128 pins at 0.288 um need 7.8 um of tracks. The channel is widened to hold the staging register,
-       scoreboard and reducer at their synthesized area.
-
-Where two bands turn the same way over the same height the need doubles, so you should place the registers
-that a band feeds straight across from it. Along the midline the macros and channels take 33.25 + 20 (west
-column), 2 x (33.44 + 10) + 2 (merge pairs and the halo between them) and 20 + 33.25 (east column), which is
-195.4 um of 219.4 um. The centre is therefore 24 um wide at the midline, and it widens to the full space above
-and below the merge pairs, which leave 62 um of the core height free.
+   * - write-data wires in front of A0 and A1
+     - about 7.8 um
+     - 256 wires reaching their M4 band on M5 and M7, with 10% of the tracks given to power straps
+       (256 / (0.9 x 36.5))
+   * - hold buffers in front of A0 and A1
+     - about 4.1 um
+     - about five buffers per input for the 264 inputs of each macro
+   * - activation channel (merge3 to A0 and A1)
+     - 12.96 um
+     - 7.8 + 4.1 um, with margin. The first estimate was 20 um, with half the vertical tracks kept free
+       and one buffer per input.
+   * - pin tracks in a pair channel
+     - 7.8 um
+     - 128 pins at 0.288 um
+   * - pair channel (merge0 to merge1, merge2 to merge3)
+     - 18.36 um each
+     - about 4,700 flops, about 2,500 um2 with their logic, over two 84 um channels at about 80%
+   * - merge1 to merge2
+     - 4.32 um
+     - two halos, back to back
 
 Pins
 ----
 
-The weight stream takes the west edge, the activation and result ports the east edge, and APB, scan, clocks
-and resets the north edge. Pin counts are 286 on the west edge, 268 on the east edge and 102 on the north edge.
-The west pins go in the gap between the two banks on M4 and M6, where 286 pins need at least 7.8 um of height at
-full track pitch. The east pins are spread along the edge. West and east pins use horizontal layers (M4, M6)
-and north pins vertical layers (M5, M7).
+Pins are placed by region, not in bus order. West and east pins are on M4, and north pins on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 44
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``w_*``
+     - 286
+     - y 50.96 to 99.52 um, in the gap between bank 1 and bank 0, clear of the macro corners
+   * - east
+     - ``a_*``, ``r_*``
+     - 268
+     - y 50.96 to 99.52 um, in the gap between A1 and A0
+   * - north
+     - ``clk``
+     - 1
+     - within 5 um of the middle of the edge, so that the tree starts from the centre
+   * - north
+     - ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - 101
+     - anywhere along the edge
 
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only the grid. The grid follows the rows on M1 and M2, has
-straps on M5 to M7 with macro grids over the SRAMs' M4 rails, and a mesh on M8 and M9 whose M9 straps are the
-block's supply pins. Static IR drop must stay within 3% per rail. The analysis adds the assumed macro power
-given in the integration notes to the cell power of the workload run.
+Signals route on M2 to M7, and M8 and M9 carry only the grid. The M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - rails
+     - row
+     - cell supply, following the rows
+   * - M5
+     - 0.216 um
+     - 2.7 um
+     - straps, also over each SRAM to take its M4 rails up
+   * - M6
+     - 0.576 um
+     - 5.4 um
+     - straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - mesh
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - mesh and supply pins
+
+The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, wider than
+the LEF's cut spacing, because the DRC deck finds the LEF spacing too tight. M5 and M6 are about twice the
+stock width. A run with the strap resistances scaled showed that these two layers carried the drop, and
+widening them took the flow's own static IR estimate from 4.3% to 2.2% (First layout).
+
+Static IR drop must stay within 3% per rail. The analysis adds the assumed macro power given in the
+integration notes to the cell power of the workload run. Sign-off's own IR figure is not measured yet.
 
 Clock tree and timing budget
 ----------------------------
@@ -649,12 +787,76 @@ Clock tree and timing budget
 core registers, and the ``pclk`` tree the APB registers, which sit near the APB pins. Each clock gate is placed
 next to the registers it drives.
 
+The ``clk`` tree is built from BUFx12, BUFx8 and BUFx4 cells with a skew bound of 40 ps. Its wires are
+estimated on M5 while the tree is built. After repair every clock net gets double width and spacing on M4 to
+M7.
+
+The SRAM clock pins are taken off the net before the tree is built and hung on it afterwards. Each SRAM is
+clocked through a BUFx8 of its own, placed at the driver of the net two buffers above the nearest register
+leaf. The SRAMs therefore take their edge about one buffer delay before the mean register arrival (about
+29 ps at SS and 15 ps at FF). This is done because their inputs need 50 ps of hold, while the paths into them
+have ample setup slack. The separate buffer is needed because the long macro wire, hung directly on a
+mid-level net, delayed the registers below it by about 100 ps and broke the port register skew (Clock tree
+fix).
+
+The eight scan chains hold 9,649 scan flops. After the tree is built each chain is reordered by clock leaf,
+with the same flops and the same ends. This cut the hold buffers from 9,751 to 5,226 (First layout).
+
 The core clock budget is 1000 ps less 30 ps of setup uncertainty, with 5% OCV on cells and nets and 10% on the
 macros. The paths expected to bind are the bank read to the lane registers (about 240 ps of derated macro
 delay plus the wire across the centre), the FP32 adders, the lane adder trees and the scoreboard update. Long
 paths are cut in RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty included, is
-within about 5% of the period. LVT cells are unrestricted, and SLVT cells stay at 28% of the cell count or
-less.
+within about 5% of the period. LVT cells are unrestricted, and SLVT cells must stay at 28% of the cell count
+or less.
+
+The sign-off figures of the layout are listed below. The clock report figures were taken on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Item
+     - Value
+     - Run
+   * - ``clk`` insertion at SS (min, mean, max)
+     - 264, 279, 294 ps
+     - clock report, Sign-off run 2
+   * - register skew
+     - 30.0 ps at SS, 24.3 ps at FF
+     - clock report, Sign-off run 2
+   * - clock skew
+     - 27.8 ps
+     - Sign-off run 2
+   * - port register skew
+     - 12.7 ps
+     - Sign-off run 2
+   * - ``clk`` tree buffers, clock gates
+     - 774, 165
+     - clock report, Sign-off run 2
+   * - ``pclk`` insertion at SS
+     - 64 to 74 ps
+     - clock report, Sign-off run 2
+   * - setup slack, ``func``, SS
+     - +42.7 ps
+     - Sign-off run 2
+   * - hold slack, FF
+     - +9.1 ps
+     - Sign-off run 2
+   * - setup slack, ``shift``, SS
+     - +660 ps
+     - Sign-off run 2
+   * - scoreboard loop, worst slack at SS
+     - +229 ps
+     - Sign-off run 2
+   * - SLVT share
+     - 1.14% of cells
+     - Sign-off run 2
+   * - placed cells, registers
+     - 44,820, 9,649
+     - Sign-off run 2
+   * - router violations, DRC violations
+     - 0, 0 beyond the rules that the stock blocks break
+     - Sign-off run 2
 
 Throughput
 ==========

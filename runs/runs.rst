@@ -1,0 +1,78 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are the worst over the path groups of
+``clk`` at SS (setup) and FF (hold). Figures from the layout flow's own reports are marked (flow); the others
+come from sign-off. Overflow counts the global router's gcell edges over their adjusted capacity after its last
+iteration, all with free tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 10 6 10 9 6 11
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Trial synthesis and the lane count <r01_trial_synthesis.rst>`_
+     - before e2e7e9e
+     - synthesis
+     - -90 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,271 um2 cells and macros
+   * - `First layout <r02_first_layout.rst>`_
+     - before e2e7e9e, flow a91ec87
+     - GDS
+     - +33.8 ps (flow)
+     - 0
+     - +9.9 ps (flow)
+     - 54
+     - 0 (router)
+     - die 34,129 um2
+   * - `Equivalence failure from a stale netlist <r03_stale_netlist.rst>`_
+     - e2e7e9e, fixed in 10717ed
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Sign-off run 1 <r04_signoff_run_1.rst>`_
+     - 24657d6
+     - full sign-off, 6 checks failed
+     - +10.9 ps (flow), met at sign-off
+     - 0
+     - +5.8 ps (flow), met at sign-off
+     - 44
+     - 0
+     - die 34,129 um2, 50,117 std cells
+   * - `Clock tree fix <r05_clock_tree_fix.rst>`_
+     - eb419ba
+     - GDS
+     - +28.9 ps (flow)
+     - 0
+     - +4.9 ps (flow)
+     - 38
+     - 0 (router)
+     - die 34,129 um2, 49,098 std cells
+   * - `Sign-off run 2 <r06_signoff_run_2.rst>`_
+     - eb419ba
+     - sign-off without the testbench checks, all 19 passed
+     - +42.7 ps
+     - 0
+     - +9.1 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,240 um2
+
+Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
+PASS lines in its log. The figures of the flow are those of the same layout.
