@@ -22,15 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "naxos_gemv_tb",
-    "files": ["model/naxos_ref_pkg.sv", "tb/naxos_gemv_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/naxos_ref_pkg.sv",
+      "tb/naxos_gemv_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -43,14 +66,30 @@
       "+test=apb_reset",
       "+test=short_reset",
       "+test=back_to_back",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/naxos_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x21",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/naxos_gemv_func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/naxos_gemv_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
