@@ -183,7 +183,8 @@ Ports
      - 8
      - north
      - both
-     - Scan chain outputs, low in functional mode.
+     - Scan chain outputs. The RTL ties them low, but in the layout each one carries the last flop of its
+       chain and toggles in functional mode too, so you must ignore them outside scan shift.
 
 Every output comes straight from a register. Inputs are sampled on the rising edge of their clock.
 
