@@ -10,7 +10,7 @@ foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells, macros and pins without wires and fill, which would hide everything else
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {{Instances/Physical/Fill cell} false} $::env(LAYOUT_PICTURE)
 puts "flow: wrote $::env(LAYOUT_PICTURE)"
