@@ -14,7 +14,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model-selftest function early signoff signoff-run
+.PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -22,6 +22,7 @@ help:
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
 ci: model-selftest function place eqcheck-placed early check-floorplan
@@ -50,3 +51,7 @@ signoff: final
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff-run.log
+
+# Testbench on the three-lane fallback, outside CI
+bench-lanes3:
+	scripts/bench_lanes3.sh "$(SIM_FOUR_STATE)"
