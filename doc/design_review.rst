@@ -77,9 +77,9 @@ Findings
        and 42, giving 88 cycles per tile instead of 86.
      - minor
      - The sequencer keeps the current and the next activation word.
-     - ``+test=workload`` takes 86-cycle tiles when the ID register reports three lanes, but no target
-       builds the testbench with LANES = 3, so the three-lane rate is not checked.
-     - not covered
+     - ``make bench-lanes3`` runs every testbench entry on the top with LANES = 3, outside CI. The workload
+       reaches 97.4% of the 86-cycle rate.
+     - written
    * - R8
      - Error events crossing as one-cycle levels are missed by ``pclk`` nine times in ten.
      - minor
