@@ -74,5 +74,24 @@ iteration, all with free tracks.
      - 0
      - die 34,129 um2, cells 7,240 um2
 
+   * - `Sign-off run 3 <r07_signoff_run_3.rst>`_
+     - 216ed67
+     - make signoff, 28 passed, record failed
+     - +42.7 ps
+     - 0
+     - +9.1 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,240 um2
+   * - `Sign-off run 4 <r08_signoff_run_4.rst>`_
+     - 42527bb
+     - full sign-off with --record, SIGNOFF PASS
+     - +42.7 ps
+     - 0
+     - +9.1 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,240 um2
+
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
