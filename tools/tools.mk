@@ -43,7 +43,7 @@ CELL_LIBS = $(foreach vt,LVT SLVT, \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram7_64x256.lib fakeram7_64x21.lib fakeram_256x128.lib)
 
-.PHONY: synth eqcheck-synth eqcheck-placed eqcheck-final cell-models
+.PHONY: synth equiv-synth equiv-placed equiv-final cell-models check-tools
 
 # Synthesis
 # The netlist is remade when the content of its inputs changes, and the key is
@@ -80,13 +80,13 @@ define run_eqcheck
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-synth,$(SYNTH_NETLIST))
 
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-placed,$(PLACED_NETLIST))
 
-eqcheck-final: $(SYNTH_NETLIST)
+equiv-final: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-final,$(FINAL_DIR)/naxos_gemv.v)
 
 # Cell models without delays for gate-level simulation
@@ -95,3 +95,10 @@ cell-models: $(CELL_MODELS)
 $(CELL_MODELS):
 	@mkdir -p $(SYNTH_DIR)
 	$(GATESYN) models $(addprefix --lib ,$(CELL_LIBS)) -o $@
+
+# Check that the tools are installed
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	  echo "tools: found $$tool"; \
+	done
