@@ -25,7 +25,7 @@ help:
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
-ci: model-selftest function place eqcheck-placed early check-floorplan
+ci: check-tools model-selftest function place equiv-placed early check-floorplan
 	@echo "ci: every step passed"
 
 # Reference model against its hand-derived cases
@@ -47,7 +47,7 @@ early: place
 # Full sign-off from a clean checkout
 # Each part runs even when an earlier one fails, and any failure fails the target.
 signoff: final
-	$(MAKE) --no-print-directory -k signoff-run eqcheck-final own-checks
+	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff-run.log
