@@ -49,17 +49,22 @@ define model_check
 	fi
 endef
 
-.PHONY: model model-tile model-scoreboard
+.PHONY: model model-tile model-scoreboard model-install
+
+# Install the model checker from Debian's packages when it is missing
+model-install:
+	@command -v $(RUMUR) > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is missing and could not be installed"; exit 1; }
 
 model: model-tile model-scoreboard
 	@echo "model: all checks passed"
 
-model-tile:
+model-tile: model-install
 	$(call model_check,tile_protocol,tile_protocol,,pass)
 	$(call model_check,tile_protocol_errors,tile_protocol,ERRORS,pass)
 	$(call model_check,tile_protocol_weak_contract,tile_protocol,WEAK_CONTRACT,deadlock)
 	$(call model_check,tile_protocol_full_latch,tile_protocol,ERRORS FULL_LATCH,deadlock)
 
-model-scoreboard:
+model-scoreboard: model-install
 	$(call model_check,scoreboard_pipe,scoreboard_pipe,,pass)
 	$(call model_check,scoreboard_pipe_head_copy,scoreboard_pipe,HEAD_COPY,landing in a slot owned by another group)
