@@ -92,6 +92,15 @@ iteration, all with free tracks.
      - 38
      - 0
      - die 34,129 um2, cells 7,240 um2
+   * - `Sign-off from a clean checkout <r09_clean_signoff.rst>`_
+     - ca83daf
+     - make signoff from a clean clone, SIGNOFF PASS, own checks pass
+     - +42.7 ps
+     - 0
+     - +9.1 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,240 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
