@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
 
