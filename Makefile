@@ -46,12 +46,15 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Full sign-off from a clean checkout
-# Each part runs even when an earlier one fails, and any failure fails the target.
+# Each part runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS takes
+# --release for the release bars, or --record to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff-run.log
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff-run.log
 
 # Testbench on the three-lane fallback, outside CI
 bench-lanes3:

@@ -858,6 +858,62 @@ The sign-off figures of the layout are listed below. The clock report figures we
      - 0, 0 beyond the rules that the stock blocks break
      - Sign-off run 2
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late logic fix can be made by changing metal only. They are placed
+after global placement (``flow/spares.tcl``) in 13 clusters that follow the data flow: one in each lane, one
+among the row accumulators, one at the scoreboard and tile sequencer, three in the reducer, one in ingress, two
+in the activation loader and one among the APB registers. A unit with one cluster anchors it at the median
+location of its named cells. A unit with more clusters splits its cells between them by distance, so that
+each cluster serves one part of the unit. Detailed placement then makes each cluster legal around its anchor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - INVx1, INVx4
+     - 2, 1
+     - invert a condition, or drive a longer new wire
+   * - BUFx2
+     - 2
+     - repeat a new wire, or add delay to a hold path
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - add a qualifier to an enable or a clear
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - a two-way select, or a set/clear term
+   * - SDFHx1
+     - 2
+     - a missing pipeline stage or a state bit
+   * - ICGx1
+     - 1
+     - gate the clock of a new or changed register group
+   * - TIELOx1
+     - 1
+     - holds every spare input low
+
+A cluster is sized to take one typical late fix (a wrong enable, a missing qualifier or a condition one cycle
+early, which take two to ten gates and at most two registers) within its unit. The 13 clusters hold 195 cells,
+about 0.4% of the placed cells, and 26 um2, under 0.1% of the core, so they cost no outline.
+
+Every spare input is tied to its cluster's TIELO cell, and no output drives a load. The gates, the tie cell and
+the tie net are marked dont_touch, so repair leaves them alone. The flops and the clock gate of a cluster are
+leaves of their unit's clock tree (``pclk`` for the APB cluster), so that a fix that uses one needs no new clock
+wire and lands on a balanced leaf. The flops are not marked dont_touch, because the tree builder must connect
+their clock pins. They have no timing paths, so repair does not change them. The spare flops are scan flops
+with their data, scan input and scan enable tied low, and they stay out of the chains. A fix that uses one
+links it into the nearest chain of its clock.
+
+The flow writes every spare with its cell, location, dont_touch mark and connections to
+``build/flow/spares/spare_cells.txt``, after the cluster anchors and the distance from each unit's cells to the
+nearest cluster. The floorplan check holds the layout to this plan: 13 clusters of 15 cells, every input tied
+or on a clock, no load, and no spare in a chain.
+
 Throughput
 ==========
 

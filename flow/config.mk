@@ -52,6 +52,8 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(PROJECT_DIR)/build/flow/scan/scan_chains.txt
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_CELL_REPORT = $(PROJECT_DIR)/build/flow/spares/spare_cells.txt
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl

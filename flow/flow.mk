@@ -26,11 +26,11 @@ FLOW_SETTINGS = $(OPENROAD_EXE) $(CTS_SKEW_ARGS)
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk \
 	flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_KEYS)/floorplan $(wildcard constraints/*.sdc) flow/pins.tcl flow/scan_stitch.tcl \
-	flow/check_place.tcl flow/write_views.tcl
-CTS_INPUTS = $(FLOW_KEYS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+PLACE_INPUTS = $(FLOW_KEYS)/floorplan $(wildcard constraints/*.sdc) flow/pins.tcl flow/scan_order.tcl flow/scan_stitch.tcl \
+	flow/spares.tcl flow/check_place.tcl flow/write_views.tcl
+CTS_INPUTS = $(FLOW_KEYS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS = $(FLOW_KEYS)/cts
-FINAL_INPUTS = $(FLOW_KEYS)/route
+FINAL_INPUTS = $(FLOW_KEYS)/route flow/spare_report.tcl
 
 # Run a stage only when the content of its inputs has changed
 # $(1) stage, $(2) input files, $(3) result that must exist, $(4) commands
@@ -81,7 +81,8 @@ final: route
 	  cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/naxos_gemv.def && \
 	  cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/naxos_gemv.v && \
 	  cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/naxos_gemv.sdc && \
-	  cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/naxos_gemv.gds)
+	  cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/naxos_gemv.gds && \
+	  $(call flow_script,flow/spare_report.tcl,6_spare_report))
 
 # Picture of the latest layout
 # The open OpenROAD draws it, since the router's own build has no drawing.

@@ -5,26 +5,7 @@
 # without buffers. A synchronizer's second stage stays right behind its first.
 set block [ord::get_db_block]
 
-proc flop_location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Order items {x y payload} in a serpentine of 10.8 um bands
-proc serpentine_order {items} {
-  set band [expr {10.8 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach item $items {
-    lassign $item x y payload
-    set row [expr {int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $payload]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Remove buffers left without loads on the old shift paths
 proc remove_dangling {net} {
@@ -84,7 +65,7 @@ dict for {chain members} $chains {
     set y 0
     set unit_items {}
     foreach unit $group {
-      lassign [flop_location [lindex $unit 0]] unit_x unit_y
+      lassign [location [lindex $unit 0]] unit_x unit_y
       set x [expr {$x + $unit_x}]
       set y [expr {$y + $unit_y}]
       lappend unit_items [list $unit_x $unit_y $unit]

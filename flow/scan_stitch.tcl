@@ -37,27 +37,10 @@ proc clock_source {net} {
   return ""
 }
 
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] scan_order.tcl]
 
-# Order flops in a serpentine of horizontal bands
-# Bands of 10.8 um keep each hop short without making the chain run back and forth across the die.
 proc serpentine {flops} {
-  set band [expr {10.8 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach inst $flops {
-    lassign [location $inst] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
+  return [serpentine_order [lmap inst $flops {list {*}[location $inst] $inst}]]
 }
 
 # Find the second stage of a synchronizer

@@ -11,6 +11,8 @@ set top_signal_layer M7
 set supply_pin_layer M9
 set scan_chains 8
 set pclk_chain 7
+set spare_clusters 13
+set spares_per_cluster 15
 
 set failures 0
 proc fail {message} {
@@ -412,6 +414,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set scan_flops 0
 set missing 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $in_chain [$inst getName]]} {
@@ -426,6 +431,68 @@ if {$missing == 0} {
   pass "all $scan_flops scan flops are in exactly one chain"
 } elseif {$missing > 10} {
   fail "[expr {$missing - 10}] more scan flops are in no chain"
+}
+
+# Spare cells
+# Every input sits on its cluster's tie net, clock pins aside, which trace to clk or pclk. No output has a
+# load, and no spare is in a chain.
+set spare_faults 0
+set cluster_sizes [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+[0-9]*)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  dict incr cluster_sizes $cluster
+  if {[dict exists $in_chain [$inst getName]]} {
+    fail "spare [$inst getName] is in chain [dict get $in_chain [$inst getName]]"
+    incr spare_faults
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      }
+      if {$loads > 0 && ![string match *TIELO* [[$inst getMaster] getName]]} {
+        fail "spare [$inst getName] drives $loads loads from $pin"
+        incr spare_faults
+      }
+    } elseif {$net eq "NULL"} {
+      fail "spare [$inst getName] has $pin open"
+      incr spare_faults
+    } elseif {$pin eq "CLK"} {
+      if {[clock_port $net] ni {clk pclk}} {
+        fail "spare [$inst getName] has its clock on [$net getName]"
+        incr spare_faults
+      }
+    } elseif {![string match spare_*_tie_lo [$net getName]]} {
+      fail "spare [$inst getName] has $pin on [$net getName]"
+      incr spare_faults
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![string match spare_*_tie_lo [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      fail "[[$iterm getInst] getName] sits on the spare tie net [$net getName]"
+      incr spare_faults
+    }
+  }
+}
+set wrong_size [dict filter $cluster_sizes script {cluster size} {expr {$size != $spares_per_cluster}}]
+if {[dict size $cluster_sizes] != $spare_clusters || [dict size $wrong_size] > 0} {
+  fail "spare clusters [dict size $cluster_sizes] of $spare_clusters, wrong sizes: $wrong_size"
+} elseif {$spare_faults == 0} {
+  pass "$spare_clusters spare clusters of $spares_per_cluster cells, tied, unloaded and out of the chains"
 }
 
 # Check the chain report that the shift simulation reads
