@@ -20,7 +20,8 @@ include scripts/own_checks.mk
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks"
-	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), each read back"
+	@echo "make views-check hand-off constraints and timing models against sign-off"
 	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
@@ -51,7 +52,7 @@ early: place
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks
+	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff-run.log

@@ -22,7 +22,8 @@ You build the views with ``make views``, which writes them into ``build/flow/vie
      - Content
    * - GDS
      - ``naxos_gemv.gds``
-     - Full layout with the SRAM macros merged in.
+     - Full layout. The SRAM macros are empty cells of their own names, because the kit has no layout for
+       them, so you merge the layouts of your SRAMs into them.
    * - LEF
      - ``naxos_gemv.lef``
      - Abstract with the outline, signal pins, supply pins on M9 and routing obstructions.
@@ -39,12 +40,12 @@ You build the views with ``make views``, which writes them into ``build/flow/vie
        two files are the same.
    * - SDC
      - ``naxos_gemv_func.sdc``, ``naxos_gemv_shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes.
+     - Stand-alone constraints of the ``func`` and ``shift`` modes, with the reference pin of every port
+       delay written out.
 
-Note that the Liberty models leave out the ``set_max_delay`` exceptions given with ``-through`` or ``-to``,
-which are the bounds on the clock crossings and the reset inputs. The models can therefore be tighter than
-the block itself. The SRAM macros have typical-only timing views, so the macro timing inside the Liberty
-model, and any figure that rests on it, is an estimate.
+The timing models need two additions from you, which Timing models below gives. The SRAM macros have
+typical-only timing views, so the macro timing inside the Liberty model, and any figure that rests on it, is
+an estimate.
 
 Clocks and resets
 =================
@@ -130,6 +131,122 @@ from the clock edge to an output pin or from an input pin to its register.
 Each output comes straight from a register, and each input is captured in a register near its pin. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF. Your logic must deliver each input within its maximum
 input delay after the clock edge, and it can use the output delay as its own budget after each output pin.
+
+Timing models
+=============
+
+Each SDC view holds one mode's constraints as the timer holds them on the routed block, with the clocks
+propagated and no file sourced. Every port delay counts from the clock's mean arrival at the registers, and
+the register that stands for it is named as the ``-reference_pin``. It is the register nearest the mean at
+both SS and FF, and the file's header gives the mean and that register's own arrival at each corner. Read
+with the netlist, the kit's libraries and sign-off's parasitics, the two files give sign-off's worst setup and
+hold slack of every clock within 0.4 ps, in both modes and at both corners (run r12_). Once sign-off has run,
+``make views-check`` repeats this comparison and the one below. It fails when a clock's slack differs from
+sign-off's by more than 2% of its period, or when a model is optimistic by more than 2 ps or pessimistic
+by more than 2% of the core period.
+
+The Liberty models describe the ``func`` mode. Each one is written with its corner's libraries and the
+block's SPEF view, from the ``func`` constraints without their driving cells. Their setup and hold arcs
+include the block's 5% derates, but their clock-to-output arcs do not. You must therefore derate the
+block's instance like your own cells, with ``set_timing_derate -early -cell_delay 0.95`` and ``-late
+-cell_delay 1.05``. Without the derate the model is optimistic on its outputs by up to 26 ps at SS. The
+models hold no ``shift`` timing, so to time scan shift with the block you use the netlist, the SPEF and the
+``shift`` constraints.
+
+The table compares each port group timed with the model alone, under a top with the same ports, against the
+routed netlist with the SPEF view of the same corner. Both sessions read the ``func`` constraints with every
+port delay counted from the clock edge at the clock pin, because the model has no inner register to refer
+to. The slacks are therefore not the block's budgets, and an input's hold slack, for example, is short by
+about the clock tree's latency. A positive difference means that the model is optimistic. Direction "in" is an input to its
+first register and "out" a register to its output. The groups are ``w_*`` (weight), ``a_*`` (activation),
+``r_*`` (result), ``apb_*`` (apb), ``scan_en`` with ``scan_in`` and ``scan_out`` (scan), and each reset
+pin alone. Slacks and differences are in ps.
+
+==========  =========  =====  ======  ========  ========  ==========  ====
+Ports       Direction  Check  Corner  Model     Netlist   Difference  Run
+==========  =========  =====  ======  ========  ========  ==========  ====
+weight      in         setup  SS         560.8     559.6        +1.1  r12_
+weight      in         hold   SS        -209.9    -208.5        -1.3  r12_
+weight      out        setup  SS          91.8      93.5        -1.7  r12_
+weight      out        hold   SS         409.3     408.2        +1.1  r12_
+activation  in         setup  SS         464.5     468.2        -3.7  r12_
+activation  in         hold   SS        -198.9    -199.0        +0.1  r12_
+activation  out        setup  SS        -103.9    -102.0        -2.0  r12_
+activation  out        hold   SS         471.7     470.7        +1.1  r12_
+result      in         setup  SS         382.5     382.0        +0.5  r12_
+result      in         hold   SS        -177.9    -176.9        -1.0  r12_
+result      out        setup  SS        -110.0    -108.0        -2.1  r12_
+result      out        hold   SS         392.9     392.0        +0.9  r12_
+apb         in         setup  SS        4948.7    4947.5        +1.2  r12_
+apb         in         hold   SS         -30.7     -29.4        -1.2  r12_
+apb         out        setup  SS        5009.9    5011.4        -1.5  r12_
+apb         out        hold   SS         142.4     141.2        +1.2  r12_
+scan        in         setup  SS         634.6     637.1        -2.5  r12_
+scan        in         hold   SS        -232.2    -233.3        +1.1  r12_
+scan        out        setup  SS         122.3     123.5        -1.2  r12_
+scan        out        hold   SS         154.1     152.9        +1.2  r12_
+rst_n       in         setup  SS         951.8     952.1        -0.3  r12_
+rst_n       in         hold   SS          none      none           -  r12_
+presetn     in         setup  SS         956.9     957.0         0.0  r12_
+presetn     in         hold   SS          none      none           -  r12_
+weight      in         setup  FF         579.5     578.2        +1.3  r12_
+weight      in         hold   FF        -133.1    -131.6        -1.5  r12_
+weight      out        setup  FF         307.3     309.1        -1.8  r12_
+weight      out        hold   FF         222.5     221.2        +1.3  r12_
+activation  in         setup  FF         477.5     479.7        -2.1  r12_
+activation  in         hold   FF        -119.0    -119.2        +0.2  r12_
+activation  out        setup  FF         160.3     162.2        -1.8  r12_
+activation  out        hold   FF         260.7     259.5        +1.2  r12_
+result      in         setup  FF         420.3     420.0        +0.3  r12_
+result      in         hold   FF        -110.8    -110.0        -0.8  r12_
+result      out        setup  FF         149.2     151.0        -1.8  r12_
+result      out        hold   FF         226.0     224.6        +1.4  r12_
+apb         in         setup  FF        5064.6    5063.4        +1.2  r12_
+apb         in         hold   FF         -23.5     -22.1        -1.4  r12_
+apb         out        setup  FF        5101.5    5103.1        -1.6  r12_
+apb         out        hold   FF          72.4      71.1        +1.3  r12_
+scan        in         setup  FF         610.9     613.4        -2.5  r12_
+scan        in         hold   FF        -136.9    -138.0        +1.1  r12_
+scan        out        setup  FF         319.4     320.9        -1.6  r12_
+scan        out        hold   FF          80.1      78.8        +1.3  r12_
+rst_n       in         setup  FF         974.2     974.4        -0.1  r12_
+rst_n       in         hold   FF          none      none           -  r12_
+presetn     in         setup  FF         976.0     976.0         0.0  r12_
+presetn     in         hold   FF          none      none           -  r12_
+==========  =========  =====  ======  ========  ========  ==========  ====
+
+.. _r12: ../runs/r12_handoff_views.rst
+
+The differences stay within 2 ps, except on four input setup checks and one output setup check, where the
+model is pessimistic by 2.1 to 3.7 ps. The model agrees with the layout tool's own timing of the netlist,
+which gives 464.5 ps on the worst activation input at SS as the model does. The open timer that sign-off
+uses computes some gates on these paths faster (an ``AO331x1`` on the ``a_valid`` path takes 41.6 ps there
+and 45.1 ps in the layout tool), so the difference lies between the two timers and a model written by the
+layout tool keeps it. A model written by the open timer itself missed by up to 32 ps. The remaining
+difference is on the safe side, and you need to add nothing for it.
+
+The reset inputs need a bound from you. Inside the block, the paths from ``rst_n`` and ``presetn`` to the
+first stage of their synchronizers are bounded by ``set_max_delay 1000 -ignore_clock_latency``, with no hold
+check. A Liberty model holds no such bound, and a plain model's setup arc on these pins was optimistic by
+240 ps (``rst_n``) and 38 ps (``presetn``) at SS, because it counted the clock tree's latency in. The models
+therefore take the arcs of these two pins from a second model, written with no clock latency at the first
+synchronizer stage, so each arc is the pin's internal delay and setup time alone. Add these lines to your
+constraints, with your instance's name for ``u_naxos``:
+
+::
+
+   set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_naxos/rst_n u_naxos/presetn}]
+   set_false_path -hold -to [get_pins {u_naxos/rst_n u_naxos/presetn}]
+
+The bound then covers your path from the reset source to the pin and the block's path behind it, one core
+period in all, as inside the block. Without these lines your timer checks each reset pin as an ordinary
+input of one clock period.
+
+The bounds on the crossings between ``clk`` and ``pclk`` lie wholly inside the block, where they are signed
+off. No port path crosses the clocks, so the models need no arc for them.
+
+The SPEF view is the layout flow's own extraction. With it, the block's worst ``func`` setup slack at SS is
+36.2 ps, against 42.7 ps with sign-off's extraction.
 
 Pins
 ====
