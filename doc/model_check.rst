@@ -5,8 +5,9 @@ The tile protocol and the scoreboard pipeline are checked with two Murphi
 models in ``model/murphi/``. ``tile_protocol.m`` follows every tile from the
 sender through ingress, the two banks, the sequencer, the merge buffer and the
 reducer to the result port, one message at a time. ``scoreboard_pipe.m``
-steps the scoreboard clock by clock, with the landing, retirement and start
-inputs chosen freely in every cycle. Both run under Rumur, and the generated C
+steps the scoreboard, the tile sequencer and the two banks clock by clock,
+with the sender, the landings and the reducer stalls chosen freely in every
+cycle. Both run under Rumur, and the generated C
 is compiled with ``-O2 -mcx16``. Fields that a unit does not use in its
 current state are undefined, so that idle units do not multiply the states.
 
@@ -21,7 +22,9 @@ The top-level Makefile includes this fragment, so ``make model`` runs the
 same checks. Every product goes to ``build/model/``, with one log per run.
 The target prints the verdict, the state count and the time of each run, and
 stops on the first failure. A run that exceeds 300 s fails. The verifier uses
-four threads.
+four threads. A run of the scoreboard pipeline that must fail uses one thread,
+so that the search is breadth first and always stops at the same shortest
+counterexample. You can set ``MODEL_BUILD`` to put the products elsewhere.
 
 A switch that is known to break the design must make its run fail with the
 stated error, and the target checks that it does. Such a run prints
@@ -109,47 +112,127 @@ The model leaves out the following:
 Scoreboard pipeline model
 -------------------------
 
-The model has a window of 2 slots, 4 row groups and 2 slices per group. A
-tile of 64 cycles is shortened to 2 cycles between starts and a landing at
-least 2 cycles after the start, with at most 2 tiles in flight. Every cycle
-the environment picks a tile start (any group and slice, including repeats and
-stale tiles), whether the oldest tile lands, and whether the reducer's read is
-stalled by a merge write or by the output buffer. The model holds the same
-registers as the RTL:
+The model steps the scoreboard, the tile sequencer and the two banks clock by
+clock, with the same registers as the RTL and the four-lane decision point. It
+has a window of 2 slots, 3 row groups, 2 slices per group and 2 banks, which is
+the smallest size at which a tile of group g+2 waits in a bank while group g
+retires. In every cycle the environment chooses whether ingress takes the
+first beat of a tile (any tile that the cumulative sender contract allows, or
+a repeat of any tile already sent), whether a filling bank becomes full,
+whether the oldest tile lands, and whether a merge write or the output buffer
+stalls the reducer. The following timing stands for the 64-cycle tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - RTL
+     - Model
+   * - Bank reads of one tile
+     - 64 cycles
+     - 3 cycles, the fewest that allow back-to-back tiles
+   * - Edge that writes a bank's tag to the bank's first full cycle
+     - 64 cycles or more
+     - 3 cycles or more
+   * - Last read to landing
+     - below 64 cycles
+     - any cycle up to the next tile's last read
+
+The sequencer registers follow the RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Content
-   * - ``head``
-     - Oldest group that has not retired
-   * - ``admitted``, ``landed``
-     - One bit per slot and slice
-   * - ``handed``
-     - Head has been handed off
-   * - ``reduce_start``, ``reduce_group``
-     - Registered hand-off to the reducer
-   * - ``retire``
-     - Registered retirement from the reducer, in the cycle after its last
-       read
+   * - ``candidate``
+     - Bank that the sequencer asks about
+   * - ``query_bank``, ``query_group``, ``query_slice``, ``query_fresh``
+     - Candidate and its tag, registered. ``query_fresh`` is low after a
+       decision.
+   * - ``snap_valid``, ``snap_bank``, ``snap_stale``, ``snap_wait``,
+       ``snap_repeat``
+     - Pair of head and admitted bit, registered from one scoreboard cycle
+   * - ``read_busy``, ``read_bank``
+     - Tile being read, with its last read as the decision point
+   * - ``admit_valid``
+     - Registered start, which sets the admitted bit at the next edge
+   * - ``bank_release``
+     - Registered release after a drop, or the release at the last read
 
-In every cycle the scoreboard records the landing, clears the retiring slot
-and advances head, and tests the new head for completion with that cycle's
-landing included. A complete head not yet handed off sets ``reduce_start``
-for the next cycle. A start is checked against ``head`` and ``admitted`` as
-they stand in that cycle. The checks are that a landing never hits the
-retiring slot, that an admission never hits it, that no group is handed off
-incomplete or while the reducer is busy, that every group is handed off
-exactly once and in order, that head never skips a group, and that every
-group is handed off in the end.
+For a decision in cycle d the tag is read from the bank in cycle d-2, and head
+and the admitted bit in cycle d-1. The admission and the first bank read
+follow in cycle d+1, and the admitted bit is visible from cycle d+2. A bank is
+full from the cycle of ``bank_fill_done``. The scoreboard records the landing,
+clears the retiring slot, advances head and tests the new head with the
+landing as a bypass, as before. The reducer reads the slices in order and
+retires in the cycle after its last read.
 
-The ``HEAD_COPY`` switch lets the sequencer compare against its own registered
-copy of head, one cycle older than the admitted bitmap. Its run must fail.
+The model checks the following:
 
-The model leaves out the merge buffer's four macro writes and read data, the
-reduction arithmetic and the result port. A merge write only appears as a
-possible stall of the reducer.
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - An admission and a landing fall into a slot that their group owns, and
+       never into the slot that retires in that cycle.
+   * - Data
+     - Each slice is admitted once and lands once, each bank fill is decided
+       once and only while the bank is full, a stale drop is of a retired
+       group, a repeat drop is of a tile that was already started, and the
+       reducer reads only its own group's partials.
+   * - Order
+     - Hand-off and retirement follow head, each group is handed off once
+       and in order, and head never skips a group.
+   * - Deadlock
+     - No state is stuck, and every group is handed off from every state.
+
+Three cover points must each be reached, or the run fails:
+
+* Group g retires while a tile of group g+2 waits in a full bank.
+* A tile of group g+2 starts in the second cycle after the cycle in which g
+  retires, which is the earliest start into the reused slot.
+* A repeat of a group that retired after its pair was taken is dropped as a
+  repeat.
+
+Each switch below is set in the constant section of the model, and its run
+must fail with the stated error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Effect
+     - Expected error
+   * - ``HEAD_COPY``
+     - The pair takes head one cycle older than the admitted bit
+     - Admission into a slot owned by another group
+   * - ``KEEP_PAIR``
+     - A decision does not discard the pair
+     - Second decision on one tile
+   * - ``LATE_ADMIT``
+     - The admitted bit is written one cycle later
+     - Second admission of one slice
+   * - ``SHORT_FILL``
+     - A bank can be full two cycles after the edge that writes its tag
+     - Repeat drop of a tile that was never started
+
+The model leaves out the following:
+
+* A second reuse of a slot. At 4 groups the model reached 1,674,633 states in
+  213 s, too close to the time limit, so group 1 never passes its slot on.
+* The three-lane decision point. With three lanes the sequencer also decides
+  at the last read or when idle, but not in the four cycles after a missed
+  last read, which only delays a start.
+* Resets, job start and end, the activation load, the ingress count and stray
+  tiles. The tile protocol model covers the count and the end of a job.
+* The merge buffer's four macro writes, read data, the reduction arithmetic
+  and the result port. A merge write only appears as a possible stall of the
+  reducer.
+* Window and slot arithmetic at full width. The model compares group numbers
+  directly.
 
 Rules for the specification
 ---------------------------
@@ -170,11 +253,10 @@ The models needed the following decisions. They must hold in the RTL.
    another group.
 #. The sequencer compares a tile against ``head`` and the admitted bitmap of
    the same cycle. It must not pair a delayed copy of ``head`` with a newer
-   bitmap. The RTL takes both from one scoreboard cycle and decides two to
-   three cycles later. That snapshot is safe, because an admitted bit clears
-   only when its group retires, which a stale snapshot can only report late
-   (the tile then waits or is dropped as a repeat). The model does not
-   contain this delay.
+   bitmap. The pair is taken in the cycle before the decision, so it is two
+   cycles older than the admission and the first bank read. That is safe,
+   because an admitted bit clears only when its group retires, which an old
+   pair can only report late (the tile then waits or is dropped as a repeat).
 #. Retirement clears the slot's admitted and landed bits at the edge at which
    head advances.
 #. The scoreboard keeps a ``handed`` bit for the current head. It is set with
@@ -184,6 +266,18 @@ The models needed the following decisions. They must hold in the RTL.
    its output buffer can take the group.
 #. The latency from a tile's last bank read to its landing must be shorter
    than one tile (64 cycles).
+#. Every decision discards the pair, and the next decision waits for a pair
+   taken after it. A dropped tile's bank is released one cycle after the
+   decision, so a kept pair would decide on the same tile again.
+#. The admitted bit of a started tile must be visible in the second cycle
+   after the decision, which is when the next pair is taken at the earliest.
+   The RTL writes it there. One cycle later would be safe in the RTL only
+   because the next start waits for the last of 64 reads.
+#. A bank must not show full (``bank_fill_done``) earlier than three cycles
+   after the edge that writes its tag. The sequencer reads the tag of its
+   candidate bank in every cycle, also while that bank is empty or filling,
+   and decides on a tag two cycles old. Ingress writes the tag at the first
+   beat and sets ``bank_fill_done`` after the 64th write.
 
 Findings
 --------
@@ -208,32 +302,83 @@ Each counterexample below is a case for the testbench.
        the count reaches 2 and ``w_ready`` never rises for (0,1).
      - The same order. The job completes and REPEAT is set.
    * - ``scoreboard_pipe_head_copy``
-     - Group 0 retires. In the next cycle the sequencer still compares
-       against head 0, and a repeat of (0,0) finds the admitted bit cleared.
-       It is admitted and lands in slot 0, which now belongs to group 2.
+     - Group 0 retires in cycle r. The pair of cycle r+1 takes head 0 from
+       the copy and the admitted bit that the retirement has just cleared,
+       so a repeat of (0,0) in the other bank starts in r+2. It is admitted
+       in r+3 into slot 0, which now belongs to group 2.
      - A repeat of the last tile of group g is sent behind it with a
        delay swept in single cycles over the time to retirement, so that
        one repeat starts in the cycle after g retires. STALE or REPEAT is
        set every time, and the results of group g+16 are correct.
+   * - ``scoreboard_pipe_keep_pair``
+     - A repeat of (0,0) in bank 1 is dropped in cycle d. Bank 1 is still
+       full in d+1, and the kept pair decides on it again, so the bank is
+       released twice.
+     - A repeat sent right behind its original, then the rest of the job
+       and a tile of the next job. REPEAT is set, the results are correct,
+       and the next job's tile waits for its START.
+   * - ``scoreboard_pipe_late_admit``
+     - Tile (0,0) starts from bank 0 in cycle d while a repeat fills bank 1.
+       The bit is written one cycle late, so the query of bank 1 in d+2
+       finds it clear, and the repeat starts at the first tile's last read
+       in d+3.
+     - Only reached with tiles shorter than the RTL's. The repeat right
+       behind its original checks the RTL's timing.
+   * - ``scoreboard_pipe_short_fill``
+     - Bank 1's tag changes from (0,0) to (0,1) at the end of cycle d. The
+       tag read in cycle d is still (0,0), which is admitted, and the bank
+       is full in d+2, so (0,1) is dropped as a repeat of (0,0).
+     - A repeat followed by a new tile that fills the bank the repeat
+       leaves: (0,0), (0,0), (1,1), (0,1), (1,0). Only one REPEAT is
+       reported and the results are correct.
 
-The landing bypass turned out not to be needed for correctness. Without it a
-complete head is handed off one cycle later. The order of the two full banks
-is not needed for correctness either. The model with the order removed passed
-without the ``ERRORS`` switch.
+The scoreboard pipeline model without switches found no counterexample. The
+RTL keeps each rule that the broken variants violate. ``naxos_tile_seq``
+registers ``snap_stale``, ``snap_wait`` and ``snap_repeat`` at one edge from
+the scoreboard's ``head`` and ``query_admitted``, clears ``query_fresh`` and
+``snap_valid`` on a decision, and registers ``admit_valid`` at the decision.
+``naxos_scoreboard`` sets the admitted bit at the next edge and answers the
+query from its register. ``naxos_ingress`` writes ``bank_group`` and
+``bank_slice`` at the first beat. A testbench case should still reach the
+collision that the cover points show on the RTL: G=17, S=2, the tiles (0,0),
+all tiles of groups 1 to 15, (0,1), (16,0), a repeat of (0,1) and (16,1).
+Tile (16,0) waits in its bank until group 0 retires and should start in the
+second cycle after the retire pulse. The repeat is dropped with REPEAT, and
+the results of group 16 are correct.
 
-Every property of the scoreboard pipeline model except "landing hits the
-retiring slot" was seen to fail on a broken copy of the model. That one is
-held by both the window test and the admitted bit, and no broken rule tried
-reached it. In the tile protocol model the ownership, second landing, data,
+The landing bypass is not needed for correctness. Without it a complete head
+is handed off one cycle later, and the model still passes. The hand-over of
+the turn between two full banks is not needed for deadlock freedom either.
+Under the cumulative sender contract every tile of head's group has passed
+ingress before the older bank takes a tile beyond the window, so head
+completes without the younger bank. The model with the hand-over removed passed. The bank
+test in ``snap_valid`` (``query_bank`` equal to ``candidate``) can also be
+removed without a failure, because the decision compares ``snap_bank`` with
+``candidate`` again. The order of the two full banks is not needed for
+correctness in the tile protocol model. The model with the order removed
+passed without the ``ERRORS`` switch.
+
+In the scoreboard pipeline model every check except "admission hits the
+retiring slot" and "landing hits the retiring slot" was seen to fail, either
+under a switch or on a broken copy (stale test against head+1, window test
+removed, bank test removed, full test removed, admitted bits kept at
+retirement, ``handed`` kept at retirement, and ``HEAD_COPY`` with the
+admission checks removed). The two retiring-slot checks are held by the
+window test and the admitted bit together, and no broken rule tried reached
+them. Each cover point was seen to fail on a copy that asks for a case one
+step beyond it: a start one cycle after the retirement, a waiting tile of
+group g+3, and a repeat of a group two below head. The first of these shows
+that the second cycle after the retirement is the earliest start into the
+reused slot. In the tile protocol model the ownership, second landing, data,
 hand-off order, result order, next-job and deadlock checks were seen to fail
-on broken copies. The count invariants and the bank checks were not seen to
-fail.
+on broken copies. The count invariants and the bank checks
+were not seen to fail.
 
 Results
 -------
 
-The figures below come from ``make -f model/murphi/model.mk model`` with
-Rumur 2025.02.02 and four threads.
+The figures below come from ``make model`` with Rumur 2025.02.02. The
+scoreboard pipeline's failing runs use one thread, and all other runs four.
 
 .. list-table::
    :header-rows: 1
@@ -249,28 +394,38 @@ Rumur 2025.02.02 and four threads.
    * - ``tile_protocol_errors``
      - Pass
      - 5,332,952
-     - 146
+     - 113
    * - ``tile_protocol_weak_contract``
      - Deadlock, as expected
-     - 989
+     - 6,482
      - 0
    * - ``tile_protocol_full_latch``
      - Deadlock, as expected
-     - 4,308,113
+     - 4,483,148
      - 12
    * - ``scoreboard_pipe``
-     - Pass
-     - 680
-     - 0
+     - Pass, all cover points reached
+     - 941,103
+     - 114
    * - ``scoreboard_pipe_head_copy``
-     - Landing in a slot owned by another group, as expected
-     - 244
+     - Admission into a slot owned by another group, as expected
+     - 76,997
+     - 3
+   * - ``scoreboard_pipe_keep_pair``
+     - Second decision on one tile, as expected
+     - 6,283
+     - 0
+   * - ``scoreboard_pipe_late_admit``
+     - Second admission of one slice, as expected
+     - 839
+     - 0
+   * - ``scoreboard_pipe_short_fill``
+     - Repeat drop of a tile that was never started, as expected
+     - 191
      - 0
 
-The state counts of failing runs vary between runs, because the threads
-reach the error in a different order. An earlier run of
-``tile_protocol_errors`` on the same machine took 132 s, so its time depends
-on the load. The scoreboard pipeline model was also
-run with larger constants, by editing them: 6 groups, 3 slices, 3 cycles
-between starts and a landing delay of 4 gave 15,709 states in 6 s, and a
-window of 3 slots with 6 groups gave 7,616 states in 2 s. Both passed.
+The state counts of the tile protocol's failing runs vary between runs,
+because the threads reach the error in a different order. The time of
+``tile_protocol_errors`` depends on the load and has been 146 s. Most of the
+time of ``scoreboard_pipe`` goes to the deadlock check, and the state search
+alone takes about 15 s.
