@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/views.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
+include scripts/reports.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 
@@ -22,6 +23,7 @@ help:
 	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), each read back"
 	@echo "make views-check hand-off constraints and timing models against sign-off"
+	@echo "make path-report worst paths of each kind, with sign-off's parasitics"
 	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
@@ -52,7 +54,7 @@ early: place
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check
+	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check path-report
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff-run.log

@@ -803,9 +803,7 @@ The eight scan chains hold 9,649 scan flops. After the tree is built each chain 
 with the same flops and the same ends. This cut the hold buffers from 9,751 to 5,226 (First layout).
 
 The core clock budget is 1000 ps less 30 ps of setup uncertainty, with 5% OCV on cells and nets and 10% on the
-macros. The paths expected to bind are the bank read to the lane registers (about 240 ps of derated macro
-delay plus the wire across the centre), the FP32 adders, the lane adder trees and the scoreboard update. Long
-paths are cut in RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty included, is
+macros. The paths that bind are listed by kind under Timing below. Long paths are cut in RTL until placed timing at SS, with scan flops, clock gates, OCV and uncertainty included, is
 within about 5% of the period. LVT cells are unrestricted, and SLVT cells must stay at 28% of the cell count
 or less.
 
@@ -857,6 +855,117 @@ The sign-off figures of the layout are listed below. The clock report figures we
    * - router violations, DRC violations
      - 0, 0 beyond the rules that the stock blocks break
      - Sign-off run 2
+
+Timing
+------
+
+At 1.0 GHz the clock is set by the logic depth of the FP32 adders and of the first lane stage. Wires add
+little to these paths, and the SRAM, port and crossing paths keep far more slack. The figures below are the
+worst path of each kind on the signed-off layout, with setup at SS and hold at FF in functional mode, timed
+with sign-off's parasitics, derates and clocks (Worst paths by kind). ``make path-report`` lists every kind
+with its start and end points in ``build/paths/paths.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 10 14 14 14
+
+   * - Kind
+     - Setup slack
+     - Cells
+     - Cell delay
+     - Wire delay
+     - Hold slack
+   * - row accumulator (FP32 adder)
+     - +42.7 ps
+     - 21
+     - 814 ps
+     - 7 ps
+     - +12.5 ps
+   * - weight register to lane first stage
+     - +44.2 ps
+     - 14
+     - 783 ps
+     - 5 ps
+     - +61.4 ps
+   * - reducer (FP32 adder)
+     - +60.3 ps
+     - 24
+     - 746 ps
+     - 34 ps
+     - +13.2 ps
+   * - activation broadcast to lane first stage
+     - +66.3 ps
+     - 20
+     - 761 ps
+     - 6 ps
+     - +53.1 ps
+   * - block scalers
+     - +102.7 ps
+     - 20
+     - 727 ps
+     - 5 ps
+     - +27.3 ps
+   * - lane second stage
+     - +168.8 ps
+     - 16
+     - 670 ps
+     - 3 ps
+     - +28.4 ps
+   * - scoreboard loop
+     - +229.4 ps
+     - 15
+     - 613 ps
+     - 8 ps
+     - +27.9 ps
+   * - ``r_ready`` to the result registers
+     - +90.2 ps
+     - 9
+     - 269 ps
+     - 61 ps
+     - +37.4 ps
+   * - other ports of ``clk``
+     - +181.5 ps or more
+     -
+     -
+     -
+     - +16.2 ps or more
+   * - SRAM read (estimate)
+     - +431.0 ps or more
+     -
+     -
+     -
+     - +146.6 ps or more
+   * - SRAM write (estimate)
+     - +329.4 ps or more
+     -
+     -
+     -
+     - +17.7 ps or more
+   * - ``clk`` to ``pclk``, ``pclk`` to ``clk``
+     - +873.3 ps, +806.6 ps
+     -
+     -
+     -
+     - not checked
+
+The worst path runs through the second adder of the row accumulator, from ``u_row_accum.u_add_b1.add_q`` to
+its ``sum`` register. Its launch clock arrives 293.5 ps after the edge and its capture clock 255.1 ps after it.
+Common-path pessimism removal returns 29.8 ps of that difference, so skew costs about 9 ps. Clock to output
+(81.7 ps), 814 ps of cells, 6.5 ps of wire, 16.8 ps of setup and the 30 ps uncertainty leave 42.7 ps.
+
+The four kinds at the top lie within 24 ps of each other. To raise the clock you must shorten their logic,
+with a pipeline cut or a faster adder, because placement and routing can win only the few picoseconds of wire
+on them. The 512-bit activation broadcast reaches the lanes with 5.7 ps of wire on its worst path, and its
+slack is set by the element decode and carry-save tree behind it.
+
+The SRAM paths rest on the typical-only views with a 10% derate, which give 239.8 ps from clock to read data
+at SS. The tightest of them, the activation macro's write at +329.4 ps and the weight bank read at +431.0 ps,
+would bind only if the macros' true SS timing were more than 300 ps worse than the derated typical.
+
+The worst hold slack, +9.1 ps at FF, is at the APB input (``apb_wdata[1]`` to ``u_apb_regs.error_bits[1]``).
+Inside the core the least hold slack is +12.5 ps in the row accumulator's pipeline, and into the SRAMs
++17.7 ps (estimate). In shift mode the scan ports keep more than 5.5 ns of setup slack at SS and +10.8 ps of
+hold slack at FF.
 
 Spare cells
 -----------
