@@ -65,19 +65,23 @@ if {[array size length_of] != $chain_count} {
 
 # Count the scan flops and plain storage cells of the netlist
 # A flop outside every chain would pass the shift unseen, so the netlist must hold exactly the reported flops.
+# Spare flops stay out of the chains by plan, and the floorplan check holds their inputs tied.
 puts "scan shift: reading $netlist_path"
 set netlist [open $netlist_path]
 set scan_flops 0
+set spare_flops 0
 set plain_storage 0
 while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*SDF[HL]x\w*_ASAP7_75t_\w+\s} $line]} {
+  if {[regexp {^\s*SDF[HL]x\w*_ASAP7_75t_\w+\s+spare_} $line]} {
+    incr spare_flops
+  } elseif {[regexp {^\s*SDF[HL]x\w*_ASAP7_75t_\w+\s} $line]} {
     incr scan_flops
   } elseif {[regexp {^\s*(DFF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+\s} $line]} {
     incr plain_storage
   }
 }
 close $netlist
-puts "scan shift: netlist has $scan_flops scan flops and $plain_storage other storage cells, chains hold $total"
+puts "scan shift: netlist has $scan_flops scan flops, $spare_flops spare flops and $plain_storage other storage cells, chains hold $total"
 if {$plain_storage > 0} {
   fail "the netlist has $plain_storage storage cells without scan"
 }
