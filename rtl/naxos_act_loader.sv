@@ -199,8 +199,15 @@ module naxos_act_loader (
   end
 
   // Check invariants
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!(act_rd_en & (|write_macro)))
         else $error("activation read meets a write");
       assert (!(act_rd_en & ~vector_loaded))

@@ -345,8 +345,17 @@ module naxos_apb_regs #(
   end
 
   // Check invariants
+  // Arm the checks of each domain after two successive cycles of its reset. A simulation from a random state runs
+  // before the reset acts, and a synchronizer can start with a one-cycle pulse.
+  logic apb_reset_delayed = 1'b0;
+  logic apb_reset_seen = 1'b0;
+  logic core_reset_delayed = 1'b0;
+  logic core_reset_seen = 1'b0;
+
   always_ff @(posedge pclk) begin
-    if (!prst) begin
+    apb_reset_delayed <= prst;
+    apb_reset_seen <= apb_reset_seen | (apb_reset_delayed & prst);
+    if (apb_reset_seen && !prst) begin
       assert (!(apb_ready & access_wait))
         else $error("APB ready held for more than one cycle");
       assert (!(job_requested & job_running))
@@ -355,7 +364,9 @@ module naxos_apb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    core_reset_delayed <= rst;
+    core_reset_seen <= core_reset_seen | (core_reset_delayed & rst);
+    if (core_reset_seen && !rst) begin
       assert (!(job_start & job_done))
         else $error("job done in its start cycle");
       assert (!job_done || job_busy)

@@ -591,8 +591,15 @@ module naxos_gemv #(
   );
 
   // Check invariants
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst_core) begin
+    reset_delayed <= rst_core;
+    reset_seen <= reset_seen | (reset_delayed & rst_core);
+    if (reset_seen && !rst_core) begin
       assert (!(|(rd_en & wr_en)))
         else $error("bank read and write in one cycle");
       assert (!(job_done & ~all_retired))

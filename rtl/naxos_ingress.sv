@@ -241,8 +241,15 @@ module naxos_ingress (
   end
 
   // Check invariants
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!(|(wr_en & bank_full)))
         else $error("ingress writes a full bank");
       assert (!(bank_fill_done[0] & bank_fill_done[1]))

@@ -124,8 +124,15 @@ module naxos_merge_buf (
     end
   end
 
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!part_valid || (part_row == rows_expected))
         else $error("partial rows out of order");
       assert (!write_pending || ($countones(write_macro) == 1))

@@ -567,8 +567,15 @@ module naxos_reducer (
   end
 
   // Check invariants
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!(reduce_start & (pend_valid | (plan_active & (plan_group == reduce_group)))))
         else $error("group handed to the reducer twice");
       assert (!(plan_load & plan_valid & ~plan_merge & ~plan_pair & ~plan_last & ~plan_copy))

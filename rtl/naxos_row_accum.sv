@@ -141,9 +141,16 @@ module naxos_row_accum #(
     assign acc[r] = running;
   end
 
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   // Check the revisit distance
   always_ff @(posedge clk) begin
-    if (!rst && in_valid && quarter != 2'd0) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst && in_valid && quarter != 2'd0) begin
       assert (!write_enable[row])
         else $error("row %0d revisited %0d cycles after its last visit", row, LATENCY);
       for (int i = 1; i <= DEPTH; i++) begin
@@ -155,7 +162,7 @@ module naxos_row_accum #(
 
   // Check the held tag
   always_ff @(posedge clk) begin
-    if (!rst && in_valid && quarter == 2'd3 && |(valid_pipe & last_pipe)) begin
+    if (reset_seen && !rst && in_valid && quarter == 2'd3 && |(valid_pipe & last_pipe)) begin
       assert ({group, slice} == {tag_group, tag_slice})
         else $error("tile tag changed while a row of the previous tile was in flight");
     end

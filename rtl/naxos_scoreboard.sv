@@ -156,8 +156,15 @@ module naxos_scoreboard (
     end
   end
 
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!(land_valid & retire & (land_slot == head[3:0])))
         else $error("landing hits the slot that retires");
       assert (!retire || ((head_landed_row & slice_mask) == slice_mask))

@@ -486,8 +486,15 @@ module naxos_tile_seq #(
       op_ascale  <= low_previous ? act_previous_scale : act_scale_pair;
     end
 
+    // Arm the check after two successive cycles of reset. A simulation from a random state runs before the
+    // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+    logic read_reset_delayed = 1'b0;
+    logic read_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      read_reset_delayed <= rst;
+      read_reset_seen <= read_reset_seen | (read_reset_delayed & rst);
+      if (read_reset_seen && !rst) begin
         assert (!(last_read && count != 7'(LAST_READ)))
           else $error("last read out of step with the group stream");
       end
@@ -496,8 +503,15 @@ module naxos_tile_seq #(
   end
 
   // Check invariants
+  // Arm the checks after two successive cycles of reset. A simulation from a random state runs before the
+  // reset acts, and the synchronizer can start with a one-cycle pulse that resets only part of the logic.
+  logic reset_delayed = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_delayed <= rst;
+    reset_seen <= reset_seen | (reset_delayed & rst);
+    if (reset_seen && !rst) begin
       assert (!(rd_en[0] & rd_en[1]))
         else $error("both banks read at once");
       assert (!(|(rd_en & ~bank_full)))
