@@ -142,7 +142,9 @@ Findings
        APB reset disarms it.
      - ``+test=apb_reset`` (stale, out-of-range and repeated tiles while ``presetn`` is low, ERROR stays 0,
        and RANGE is recorded again after a later APB reset), ``+test=registers`` (RANGE error, clear, then
-       each reset alone, ERROR stays 0). No run resets the core during an error handshake.
+       each reset alone, ERROR stays 0). ``+test=core_reset`` resets the core in eight trials while a RANGE
+       request is up, and ``+test=apb_reset`` resets the APB side in five while the acknowledge is up, each
+       followed by an access in the first cycle (Resets during the error handshake).
      - written
    * - S5
      - ``w_ready`` is still high in the first cycle of reset, so a beat transfers while the logic behind it

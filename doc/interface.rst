@@ -509,7 +509,8 @@ can take one cycle more to resolve.
      - STATUS.DONE = 1, BUSY = 0, READY = 1, all at one edge
      - 5 ``pclk`` cycles
    * - first beat of an out-of-range tile transfers
-     - ERROR.RANGE = 1, unless a RANGE handshake is already under way
+     - ERROR.RANGE = 1, unless a RANGE handshake is already under way or a reset discards the event (see
+       Resets)
      - 5 ``pclk`` cycles
    * - repeated or stale tile dropped
      - ERROR.REPEAT or ERROR.STALE = 1
@@ -542,10 +543,17 @@ side has acknowledged it.
 A START that the APB side accepts just before it sees a core reset is reported ABORTED, and that job never
 runs. A job is reported ABORTED only if a core reset arrives before the APB side has seen the job end.
 
+A core reset also ends the error reports of the core. An error whose event comes less than one ``pclk``
+period before ``rst_n`` falls may be lost, because the reset can take its request down before the APB side
+samples it. An error that the APB side has sampled is reported exactly once. Events that wait for a second
+handshake of their kind are discarded.
+
 An APB reset (``presetn`` low for at least two ``pclk`` cycles, with ``pclk`` running) clears CFG, ERROR,
 DONE and ABORTED and the APB side of the handshakes. A running job is not affected and delivers all its
 results. Its end is seen as BUSY falling and READY rising, and DONE stays 0. An error that the core reports
-across the APB reset is discarded. If the APB reset meets a START that the core has not yet acknowledged, the
+across the APB reset is discarded. That holds for every event before ``presetn`` rises, and may hold for an
+event up to one ``pclk`` period after it, depending on the phase of ``pclk``. Every later event is reported
+within the bound of the table above. If the APB reset meets a START that the core has not yet acknowledged, the
 job either runs, which is seen only as BUSY, or does not start at all. STATUS.READY is valid from the first
 cycle after an APB reset, because the levels that come from the core are synchronized by flops without reset.
 
@@ -573,8 +581,9 @@ The table lists the cases in which two requests meet on one address or resource,
    * - A partial write and a reducer read meet on a merge macro.
      - The write wins and the read waits one cycle. Results are unchanged.
    * - A group retires while a tile of the group 16 above it waits in a bank.
-     - The sequencer decides on a copy of head and the admitted bit taken from one scoreboard cycle, 2 to 3
-       cycles before a tile starts, so the tile can wait up to 3 cycles after head advances.
+     - The sequencer decides in one cycle on head and the admitted bit read in the cycle before and on the
+       bank's tag read two cycles before, and the tile's first bank read follows in the next cycle. The tile
+       therefore starts at the earliest in the second cycle after the retirement.
    * - A landing and a retirement of the same slot in one cycle.
      - Cannot happen, because a tile lands at least 64 cycles after it starts inside the window. An
        assertion checks it.
@@ -611,6 +620,13 @@ The table lists the cases in which two requests meet on one address or resource,
      - The job is reported either DONE or ABORTED, although all its result beats were delivered.
    * - An APB reset during the START handshake.
      - The job either runs, seen only as BUSY, or does not start. No error bit is set.
+   * - A core reset while an error's request or acknowledge is up.
+     - The error is reported once if the APB side has sampled its request, and is lost otherwise. No other
+       bit is set, and a bit that you clear after the reset is not set again by that error.
+   * - An APB reset while an error's acknowledge is up.
+     - The error is discarded. ERROR reads 0 from the first cycle after the reset, and no other bit is set.
+   * - A new error in the first cycles after an APB reset.
+     - Discarded if its event is less than one ``pclk`` period after ``presetn`` rises, else reported.
    * - A CFG write during a job.
      - Applies to the next START only.
    * - A beat presented across a core reset.
