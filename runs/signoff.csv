@@ -1,15 +1,15 @@
 name,figure,value
 naxos_gemv,bench_throughput_pct,96.3
-naxos_gemv,cell_area_um2,7239.71
+naxos_gemv,cell_area_um2,7286.4
 naxos_gemv,core_area_um2,32519.2
 naxos_gemv,die_area_um2,34128.9
 naxos_gemv,excepted_endpoints,104
 naxos_gemv,exceptions,14
-naxos_gemv,hold_slack_ns,0.009051
+naxos_gemv,hold_slack_ns,0.009607
 naxos_gemv,max_delays_ns,1
 naxos_gemv,period_ns,1
-naxos_gemv,power_mw,75.5533
-naxos_gemv,setup_slack_ns,0.042674
+naxos_gemv,power_mw,75.9989
+naxos_gemv,setup_slack_ns,0.049576
 naxos_gemv,synth_cells,35031
 naxos_gemv,timed_endpoints,42500
-naxos_gemv,wire_length_um,496433
+naxos_gemv,wire_length_um,490138
