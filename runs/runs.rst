@@ -101,6 +101,42 @@ iteration, all with free tracks.
      - 38
      - 0
      - die 34,129 um2, cells 7,240 um2
+   * - `Resets during the error handshake <r10_handshake_resets.rst>`_
+     - cf1ad79
+     - testbench and assertions, sign-off design and bench pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Hand-off views that read back <r12_handoff_views.rst>`_
+     - layout of ca83daf
+     - views, stand-alone SDC and models against sign-off, passed
+     - +42.7 ps (hand-off SDC)
+     - 0
+     - +9.1 ps
+     - n/a
+     - n/a
+     - n/a
+   * - `Worst paths by kind <r13_worst_paths.rst>`_
+     - layout of ca83daf
+     - timing report on the signed-off layout
+     - +42.7 ps
+     - 0
+     - +9.1 ps
+     - n/a
+     - n/a
+     - n/a
+   * - `Spare cells and sign-off run 5 <r14_spare_cells.rst>`_
+     - 80c3ce0
+     - make signoff --record from a clean clone, SIGNOFF PASS, scan shift check failed on the spares
+     - +49.6 ps
+     - 0
+     - +9.6 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,286 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
