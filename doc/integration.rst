@@ -8,10 +8,31 @@ ten SRAM macros and runs its core at 1.0 GHz at SS. You place it as a hard macro
 its supply to your M9 grid, drive its two clocks and resets, and keep the senders to the port contracts. The
 ports and registers are specified in the interface specification, and the function in the specification.
 
+The figures here come from the released layout, whose sign-off runs are named beside each figure. The layout
+of a clean checkout is the same each time, so ``make signoff`` and ``make views`` give you the same block.
+
+Placing the block
+=================
+
+The block is a rectangle of 225.72 x 151.20 um (34,129 um2) with its origin at the lower left corner. Place it
+in R0, on the 2.16 um grid to which its rows and M4 tracks are aligned. Its signal pins stand on
+the edges, on M4 on the west and east edges and on M5 on the north edge, so leave a routing channel along
+each of those edges for your wires. The block uses M1 to M7 for its signals and M8 and M9 for its grid, and its
+LEF obstructs M1 to M9 over the whole outline, so route nothing across it.
+
+Connect your M9 grid to the block's ``VDD`` and ``VSS`` straps, which run across the full height at a 21.6 um
+pitch. Each rail's static drop inside the block is measured from these straps, so the drop in your grid up to
+them adds to it (see Hand-off figures).
+
 Views
 =====
 
 You build the views with ``make views``, which writes them into ``build/flow/views/`` from the final layout.
+It then reads each one back in a fresh session of the tool that would consume it: KLayout for the GDS and the
+LEF (outline, pin count and pin sides against the floorplan) and the open timer for the models, the netlist,
+the SPEF and the SDC (every net annotated). The read-back's lines are kept in ``views/readback.log``, and a
+view that does not read back fails the target. Once sign-off has run, ``make views-check`` compares the SDC
+and the models with it (see Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -251,40 +272,33 @@ The SPEF view is the layout flow's own extraction. With it, the block's worst ``
 Pins
 ====
 
-The weight stream is on the west edge, the activation and result ports on the east edge, and the APB port,
-scan, clocks and resets on the north edge. The ports table of the interface specification gives the edge of
-every port, and the LEF view gives the exact positions and layers. The weight stream pins are grouped in the
-middle of the west edge, between the two weight banks.
-
-Power
-=====
-
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run across its full height. Connect your
-grid to them on M9. Plan no signal routes across the block, because it uses M1 to M7 for its own signals and
-M8 and M9 for its grid.
+Pins are placed by region, not in bus order. The LEF view gives each pin's exact position and layer, and the
+ports table of the interface specification gives each port's edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 12 36 10 42
 
-   * - Figure
-     - Value
-   * - 64x256 and 256x128 macros (eight)
-     - 3 mW each, assumed
-   * - 64x21 macros (two)
-     - 0.5 mW each, assumed
-   * - all macros
-     - 25 mW, assumed
-   * - cells, workload run at 1.0 GHz
-     - to be measured
-   * - total, workload run
-     - to be measured
-   * - static IR drop inside the block, worst rail
-     - to be measured (limit 3%)
-
-The block's own grid holds its static IR drop within 3% per rail, measured from its M9 pins. The drop in
-your grid up to those pins adds to it, so your share of the supply budget must be set with that in mind. The
-macro figures are assumptions for the analysis, because the SRAM models carry no power data.
+   * - Edge
+     - Ports
+     - Pins
+     - Where
+   * - west
+     - ``w_*`` (weight stream)
+     - 286
+     - M4, y 50.96 to 99.52 um, between the two weight banks
+   * - east
+     - ``a_*`` (activation), ``r_*`` (result)
+     - 268
+     - M4, y 50.96 to 99.52 um, between the two activation macros
+   * - north
+     - ``clk``
+     - 1
+     - M5, within 5 um of the middle of the edge
+   * - north
+     - ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - 101
+     - M5, along the edge
 
 Scan
 ====
@@ -293,21 +307,92 @@ The block has full scan with eight chains, from ``scan_in[k]`` to ``scan_out[k]`
 ``clk`` registers and chain 7 the ``pclk`` registers, so each chain shifts on one clock. To shift, you set
 ``scan_en`` to 1 and run both clocks at 100 MHz (the ``shift`` mode). ``scan_en`` also opens all clock gates.
 The reset pins have no effect while ``scan_en`` is 1. In functional mode you hold ``scan_en`` at 0, and
-``scan_out`` is then don't care.
+``scan_out`` is then don't care. Each flop shifts out through an inverting output, so a chain inverts once per
+flop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 30 40
 
-   * - Chain
+   * - Chains
      - Length
-   * - 0 to 6 (``clk``)
-     - to be measured
+     - Inversions
+   * - 0 to 5 (``clk``)
+     - 1,365 flops each
+     - 1,365
+   * - 6 (``clk``)
+     - 1,366 flops
+     - 1,366
    * - 7 (``pclk``)
-     - to be measured
+     - 93 flops
+     - 93
+
+Hand-off figures
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Value
+     - Run
+   * - scoreboard loop, worst setup slack at SS
+     - +208 ps
+     - Sign-off run 5, own check
+   * - workload throughput, tiles in random order
+     - 96.3% of one tile per 64 cycles
+     - Sign-off run 5
+   * - worst setup slack at SS, ``func`` / ``shift``
+     - +49.6 ps / +673.3 ps
+     - Sign-off run 5
+   * - worst hold slack at FF
+     - +9.6 ps
+     - Sign-off run 5
+   * - power at the workload, 1.0 GHz (estimate)
+     - 76.0 mW, of which 54.0 mW in the macros
+     - Sign-off run 5
+   * - static IR drop inside the block, worst rail (estimate)
+     - 1.39% (9.7 mV)
+     - Sign-off run 5
+   * - ``clk`` insertion at SS (min, mean, max)
+     - 250.5, 263.5, 277.1 ps
+     - Sign-off run 5, clock report
+   * - ``pclk`` insertion at SS (min, mean, max)
+     - 65.0, 67.0, 74.3 ps
+     - Sign-off run 5, clock report
+
+The power and IR figures are estimates, because the SRAM models carry no power data. The analysis assumes
+3 mW for each 64x256 and 256x128 macro and 0.5 mW for each 64x21 macro, as the specification does. The block's
+drop is measured from its M9 straps, fed over their full length. Your grid's drop up to those straps adds to
+it, so the 3% budget per rail must be shared between your levels and the block's 1.39%.
+
+Paths that touch an SRAM are timed with the macros' typical-only views and twice the cell derate, so their
+slacks are estimates too. The specification's section Timing lists the worst path of each kind.
+
+Spare cells and ECOs
+====================
+
+The block carries 13 clusters of spare cells, placed next to the units of the data flow. Each cluster holds
+two INVx1, one INVx4, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one ICGx1, two SDFHx1 and the
+TIELOx1 that ties every spare input low. ``make final`` lists every spare with its cell, location and
+connections in ``build/flow/spares/spare_cells.txt``. The spare flops and clock gates already sit on leaves of
+their unit's clock tree.
+
+A logic fix in metal only takes these steps on the routed database:
+
+1. Find the nearest cluster of the unit in the spare list.
+2. Take the spare inputs that the fix uses off the tie net and connect them, and the spare's output, to the
+   fix's nets. Leave every cell where it is.
+3. Remove the wires of every net whose pins changed, route them again incrementally, and write the GDS again.
+4. Run ``make signoff`` on the result. A spare flop that the fix uses must also be linked into the nearest
+   chain of its clock, and the chain report updated, so that the scan shift check passes.
+
+``flow/eco.tcl`` (``make eco``) is a scripted round of the same kind for timing. It repairs from the routed
+database, removes the wires of the touched nets, routes them again and writes a new GDS.
 
 Status
 ======
 
-The block is not signed off yet. Timing, area, power and the chain lengths will be filled in from the sign-off
-run, and until then the tables above say "to be measured".
+The block is signed off and released as 1.0. The release notes give the commit, the sign-off run and the
+known weaknesses.
