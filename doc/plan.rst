@@ -569,8 +569,8 @@ Outline
      - 225.72 x 151.20 um (34,129 um2, aspect 1.49)
      - core inside a 2.16 um ring
    * - utilization
-     - 56.1% at floorplan, 59.4% final
-     - (11,966 + 5,587 + 703) / 32,519 at floorplan, final (Sign-off run 2)
+     - 56.1% at floorplan, 57.2% placed, 59.6% final
+     - (11,966 + 5,587 + 703) / 32,519 at floorplan, placed and final (Sign-off run 5)
 
 The core starts one grid step in from the die corner, so rows and M4 tracks line up from its origin. If you move
 a macro, keep its lower edge on the 2.16 um grid.
@@ -778,7 +778,8 @@ stock width. A run with the strap resistances scaled showed that these two layer
 widening them took the flow's own static IR estimate from 4.3% to 2.2% (First layout).
 
 Static IR drop must stay within 3% per rail. The analysis adds the assumed macro power given in the
-integration notes to the cell power of the workload run. Sign-off's own IR figure is not measured yet.
+integration notes to the cell power of the workload run. Sign-off measures 1.39% (9.7 mV) on the worst rail,
+an estimate because of the assumed macro power (Sign-off run 5).
 
 Clock tree and timing budget
 ----------------------------
@@ -793,8 +794,8 @@ M7.
 
 The SRAM clock pins are taken off the net before the tree is built and hung on it afterwards. Each SRAM is
 clocked through a BUFx8 of its own, placed at the driver of the net two buffers above the nearest register
-leaf. The SRAMs therefore take their edge about one buffer delay before the mean register arrival (about
-29 ps at SS and 15 ps at FF). This is done because their inputs need 50 ps of hold, while the paths into them
+leaf. The SRAMs therefore take their edge before the mean register arrival (53.5 ps at SS and 28.0 ps at FF,
+clock report, Sign-off run 5). This is done because their inputs need 50 ps of hold, while the paths into them
 have ample setup slack. The separate buffer is needed because the long macro wire, hung directly on a
 mid-level net, delayed the registers below it by about 100 ps and broke the port register skew (Clock tree
 fix).
@@ -807,7 +808,8 @@ macros. The paths that bind are listed by kind under Timing below. Long paths ar
 within about 5% of the period. LVT cells are unrestricted, and SLVT cells must stay at 28% of the cell count
 or less.
 
-The sign-off figures of the layout are listed below. The clock report figures were taken on the same layout.
+The sign-off figures of the layout are listed below. The clock report figures were taken on the same layout,
+which carries the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -817,53 +819,54 @@ The sign-off figures of the layout are listed below. The clock report figures we
      - Value
      - Run
    * - ``clk`` insertion at SS (min, mean, max)
-     - 264, 279, 294 ps
-     - clock report, Sign-off run 2
+     - 250.5, 263.5, 277.1 ps
+     - clock report, Sign-off run 5
    * - register skew
-     - 30.0 ps at SS, 24.3 ps at FF
-     - clock report, Sign-off run 2
+     - 26.6 ps at SS, 20.6 ps at FF
+     - clock report, Sign-off run 5
    * - clock skew
-     - 27.8 ps
-     - Sign-off run 2
+     - 27.1 ps
+     - Sign-off run 5
    * - port register skew
-     - 12.7 ps
-     - Sign-off run 2
+     - 12.3 ps
+     - Sign-off run 5
    * - ``clk`` tree buffers, clock gates
-     - 774, 165
-     - clock report, Sign-off run 2
+     - 811, 176 (12 of them spares)
+     - clock report, Sign-off run 5
    * - ``pclk`` insertion at SS
-     - 64 to 74 ps
-     - clock report, Sign-off run 2
+     - 65 to 74 ps
+     - clock report, Sign-off run 5
    * - setup slack, ``func``, SS
-     - +42.7 ps
-     - Sign-off run 2
+     - +49.6 ps
+     - Sign-off run 5
    * - hold slack, FF
-     - +9.1 ps
-     - Sign-off run 2
+     - +9.6 ps
+     - Sign-off run 5
    * - setup slack, ``shift``, SS
-     - +660 ps
-     - Sign-off run 2
+     - +673 ps
+     - Sign-off run 5
    * - scoreboard loop, worst slack at SS
-     - +229 ps
-     - Sign-off run 2
+     - +208 ps
+     - Sign-off run 5
    * - SLVT share
-     - 1.14% of cells
-     - Sign-off run 2
+     - 2.65% of cells
+     - Sign-off run 5
    * - placed cells, registers
-     - 44,820, 9,649
-     - Sign-off run 2
+     - 45,217, 9,649 and 26 spare flops
+     - Sign-off run 5
    * - router violations, DRC violations
      - 0, 0 beyond the rules that the stock blocks break
-     - Sign-off run 2
+     - Sign-off run 5
 
 Timing
 ------
 
-At 1.0 GHz the clock is set by the logic depth of the FP32 adders and of the first lane stage. Wires add
-little to these paths, and the SRAM, port and crossing paths keep far more slack. The figures below are the
-worst path of each kind on the signed-off layout, with setup at SS and hold at FF in functional mode, timed
-with sign-off's parasitics, derates and clocks (Worst paths by kind). ``make path-report`` lists every kind
-with its start and end points in ``build/paths/paths.txt``.
+At 1.0 GHz the clock is set by logic depth: the first stage of the lanes, fed from the weight registers and
+the activation broadcast, and the FP32 adders of the reducer and the row accumulator. Wires add little to
+these paths, and the SRAM, port and crossing paths keep far more slack. The figures below are the worst path
+of each kind on the released layout, with setup at SS and hold at FF in functional mode, timed with sign-off's
+parasitics, derates and clocks (``make path-report`` on the layout of Sign-off run 5, Worst paths by kind).
+The report lists every kind with its start and end points in ``build/paths/paths.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -875,97 +878,103 @@ with its start and end points in ``build/paths/paths.txt``.
      - Cell delay
      - Wire delay
      - Hold slack
-   * - row accumulator (FP32 adder)
-     - +42.7 ps
-     - 21
-     - 814 ps
-     - 7 ps
-     - +12.5 ps
    * - weight register to lane first stage
-     - +44.2 ps
-     - 14
+     - +49.6 ps
+     - 12
      - 783 ps
-     - 5 ps
-     - +61.4 ps
-   * - reducer (FP32 adder)
-     - +60.3 ps
-     - 24
-     - 746 ps
-     - 34 ps
-     - +13.2 ps
-   * - activation broadcast to lane first stage
-     - +66.3 ps
-     - 20
-     - 761 ps
      - 6 ps
-     - +53.1 ps
+     - +45.5 ps
+   * - reducer (FP32 adder)
+     - +54.7 ps
+     - 22
+     - 763 ps
+     - 22 ps
+     - +11.6 ps
+   * - activation broadcast to lane first stage
+     - +57.7 ps
+     - 13
+     - 766 ps
+     - 3 ps
+     - +48.5 ps
+   * - row accumulator (FP32 adder)
+     - +74.1 ps
+     - 21
+     - 774 ps
+     - 10 ps
+     - +15.0 ps
    * - block scalers
-     - +102.7 ps
+     - +105.8 ps
      - 20
-     - 727 ps
-     - 5 ps
-     - +27.3 ps
+     - 753 ps
+     - 4 ps
+     - +30.3 ps
    * - lane second stage
-     - +168.8 ps
+     - +169.8 ps
      - 16
-     - 670 ps
+     - 671 ps
      - 3 ps
      - +28.4 ps
    * - scoreboard loop
-     - +229.4 ps
+     - +208.5 ps
      - 15
-     - 613 ps
-     - 8 ps
-     - +27.9 ps
+     - 608 ps
+     - 6 ps
+     - +23.3 ps
+   * - tile sequencer
+     - +272.0 ps
+     - 14
+     - 551 ps
+     - 7 ps
+     - +16.9 ps
    * - ``r_ready`` to the result registers
-     - +90.2 ps
-     - 9
-     - 269 ps
-     - 61 ps
-     - +37.4 ps
+     - +91.6 ps
+     - 10
+     - 270 ps
+     - 53 ps
+     - +40.4 ps
    * - other ports of ``clk``
-     - +181.5 ps or more
+     - +180.5 ps or more
      -
      -
      -
-     - +16.2 ps or more
+     - +19.9 ps or more
    * - SRAM read (estimate)
-     - +431.0 ps or more
+     - +440.0 ps or more
      -
      -
      -
-     - +146.6 ps or more
+     - +135.6 ps or more
    * - SRAM write (estimate)
-     - +329.4 ps or more
+     - +246.6 ps or more
      -
      -
      -
-     - +17.7 ps or more
-   * - ``clk`` to ``pclk``, ``pclk`` to ``clk``
-     - +873.3 ps, +806.6 ps
+     - +18.8 ps or more
+   * - ``clk`` to ``pclk``, ``pclk`` to ``clk``, reset inputs, against 1000 ps
+     - +874.0, +802.3, +673.3 ps
      -
      -
      -
      - not checked
 
-The worst path runs through the second adder of the row accumulator, from ``u_row_accum.u_add_b1.add_q`` to
-its ``sum`` register. Its launch clock arrives 293.5 ps after the edge and its capture clock 255.1 ps after it.
-Common-path pessimism removal returns 29.8 ps of that difference, so skew costs about 9 ps. Clock to output
-(81.7 ps), 814 ps of cells, 6.5 ps of wire, 16.8 ps of setup and the 30 ps uncertainty leave 42.7 ps.
+The worst path runs from a weight register of the tile sequencer (``u_tile_seq.g_four.weight[155]``) through
+the element decode and the carry-save tree of lane 2 to its first stage register. Its launch clock arrives
+272.0 ps after the edge and its capture clock 242.5 ps after it. Clock to output (79.7 ps), 783 ps of cells
+(the largest a full adder of 108.8 ps), 6.4 ps of wire, setup time and the 30 ps uncertainty leave 49.6 ps.
 
-The four kinds at the top lie within 24 ps of each other. To raise the clock you must shorten their logic,
+The four kinds at the top lie within 25 ps of each other. To raise the clock you must shorten their logic,
 with a pipeline cut or a faster adder, because placement and routing can win only the few picoseconds of wire
-on them. The 512-bit activation broadcast reaches the lanes with 5.7 ps of wire on its worst path, and its
+on them. The 512-bit activation broadcast reaches the lanes with 3.3 ps of wire on its worst path, and its
 slack is set by the element decode and carry-save tree behind it.
 
-The SRAM paths rest on the typical-only views with a 10% derate, which give 239.8 ps from clock to read data
-at SS. The tightest of them, the activation macro's write at +329.4 ps and the weight bank read at +431.0 ps,
-would bind only if the macros' true SS timing were more than 300 ps worse than the derated typical.
+The SRAM paths rest on the typical-only views with a 10% derate. The tightest of them, the weight bank's
+write at +246.6 ps and its read at +440.0 ps, would bind only if the macros' true SS timing were more than
+240 ps worse than the derated typical.
 
-The worst hold slack, +9.1 ps at FF, is at the APB input (``apb_wdata[1]`` to ``u_apb_regs.error_bits[1]``).
-Inside the core the least hold slack is +12.5 ps in the row accumulator's pipeline, and into the SRAMs
-+17.7 ps (estimate). In shift mode the scan ports keep more than 5.5 ns of setup slack at SS and +10.8 ps of
-hold slack at FF.
+The worst hold slack, +9.6 ps at FF, is on a shift path into an activation loader register, which stays timed
+in functional mode. The least hold slack of a functional path is +10.4 ps at an APB input, +11.6 ps inside the
+core in the reducer, and +18.8 ps into the SRAMs (estimate). In shift mode the scan ports keep more than 5.5 ns
+of setup slack at SS and +26.1 ps of hold slack at FF.
 
 Spare cells
 -----------

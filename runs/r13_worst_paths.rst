@@ -128,3 +128,28 @@ Not run
 Kinds were not reported at TT, nor setup at FF and hold at SS. Sign-off checks those corners for the whole
 design. In shift mode only the scan ports and the overall worst path were reported. The release layout has not
 been through the script yet.
+
+Release layout
+--------------
+
+``make path-report`` ran again on the layout of sign-off run 5, with spare cells, in the clean clone of that
+run. All four cases passed (28, 25, 3 and 3 kinds found), and the overall worst slacks equal sign-off's:
++49.6 ps setup at SS and +9.6 ps hold at FF in ``func``, +673.3 ps setup in ``shift``. The order of the kinds
+changed with the new placement:
+
+=====================================  =========  =====  ==========  ==========
+Kind                                   Setup, SS  Cells  Cells (ps)  Wires (ps)
+=====================================  =========  =====  ==========  ==========
+weights to lanes                           +49.6     12       782.7         6.4
+reducer                                    +54.7     22       762.5        21.7
+activation broadcast                       +57.7     13       765.5         3.3
+row accumulator                            +74.1     21       773.8        10.4
+block scaling                             +105.8     20       753.1         3.9
+lane pipeline                             +169.8     16       671.3         2.7
+scoreboard loop                           +208.5     15       607.8         5.9
+tile sequencer                            +272.0     14       550.9         7.3
+=====================================  =========  =====  ==========  ==========
+
+The four kinds at the top still lie within 25 ps of each other, so the conclusion stands: logic depth in the
+lanes' first stage and in the FP32 adders sets the clock. The specification's section Timing gives the full
+table of the release layout.
