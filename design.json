@@ -66,6 +66,7 @@
       "+test=apb_reset",
       "+test=short_reset",
       "+test=back_to_back",
+      "+test=window",
       "+test=registers",
       "+test=random +seed=1"
     ]

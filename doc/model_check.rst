@@ -290,6 +290,7 @@ Each counterexample below is a case for the testbench.
    * - Run
      - Counterexample
      - Testbench case
+     - Testbench run
    * - ``tile_protocol_weak_contract``
      - Tiles (1,1), (1,0), (3,0), (3,1) fill both banks with group 3, which
        waits for head 2, while tile (0,0) waits on the stream.
@@ -297,10 +298,16 @@ Each counterexample below is a case for the testbench.
        rest in order. Both banks wait on the window while group 0 and 1
        tiles are in the lanes, and the job must complete with correct
        results.
+     - ``+test=window``, first job. In the RTL only (17,0) waits on the
+       window, because group 1 retires before (17,1) fills its bank. Both
+       banks wait on the window in the last job of ``+test=errors``.
    * - ``tile_protocol_full_latch``
      - With G=1 and S=2, the order (0,0), (0,0), (0,1) counts the repeat, so
        the count reaches 2 and ``w_ready`` never rises for (0,1).
      - The same order. The job completes and REPEAT is set.
+     - ``+test=back_to_back``, third job. Both copies fill the banks before
+       the vector arrives, and (0,1) waits at the pins until the repeat is
+       dropped.
    * - ``scoreboard_pipe_head_copy``
      - Group 0 retires in cycle r. The pair of cycle r+1 takes head 0 from
        the copy and the admitted bit that the retirement has just cleared,
@@ -310,6 +317,8 @@ Each counterexample below is a case for the testbench.
        delay swept in single cycles over the time to retirement, so that
        one repeat starts in the cycle after g retires. STALE or REPEAT is
        set every time, and the results of group g+16 are correct.
+     - ``+test=window``, sweep of 25 jobs with g = 0. REPEAT must turn
+       into STALE exactly once.
    * - ``scoreboard_pipe_keep_pair``
      - A repeat of (0,0) in bank 1 is dropped in cycle d. Bank 1 is still
        full in d+1, and the kept pair decides on it again, so the bank is
@@ -317,6 +326,7 @@ Each counterexample below is a case for the testbench.
      - A repeat sent right behind its original, then the rest of the job
        and a tile of the next job. REPEAT is set, the results are correct,
        and the next job's tile waits for its START.
+     - ``+test=errors``, second job.
    * - ``scoreboard_pipe_late_admit``
      - Tile (0,0) starts from bank 0 in cycle d while a repeat fills bank 1.
        The bit is written one cycle late, so the query of bank 1 in d+2
@@ -324,6 +334,8 @@ Each counterexample below is a case for the testbench.
        in d+3.
      - Only reached with tiles shorter than the RTL's. The repeat right
        behind its original checks the RTL's timing.
+     - ``+test=errors``, second job, and ``+test=back_to_back``, third
+       job.
    * - ``scoreboard_pipe_short_fill``
      - Bank 1's tag changes from (0,0) to (0,1) at the end of cycle d. The
        tag read in cycle d is still (0,0), which is admitted, and the bank
@@ -331,6 +343,7 @@ Each counterexample below is a case for the testbench.
      - A repeat followed by a new tile that fills the bank the repeat
        leaves: (0,0), (0,0), (1,1), (0,1), (1,0). Only one REPEAT is
        reported and the results are correct.
+     - ``+test=errors``, second job.
 
 The scoreboard pipeline model without switches found no counterexample. The
 RTL keeps each rule that the broken variants violate. ``naxos_tile_seq``
@@ -343,8 +356,10 @@ query from its register. ``naxos_ingress`` writes ``bank_group`` and
 collision that the cover points show on the RTL: G=17, S=2, the tiles (0,0),
 all tiles of groups 1 to 15, (0,1), (16,0), a repeat of (0,1) and (16,1).
 Tile (16,0) waits in its bank until group 0 retires and should start in the
-second cycle after the retire pulse. The repeat is dropped with REPEAT, and
-the results of group 16 are correct.
+second cycle after the retire pulse. The repeat is dropped, and the results
+of group 16 are correct. The second job of ``+test=window`` sends this order.
+The repeat can fill a bank only after the last read of (0,1), when group 0
+has already retired, so it sets STALE.
 
 The landing bypass is not needed for correctness. Without it a complete head
 is handed off one cycle later, and the model still passes. The hand-over of
