@@ -50,8 +50,8 @@ g+2 while tiles of both are in flight. The following units are modeled:
 * After its last read the tile lands in the merge buffer and sets its landed
   bit.
 * The scoreboard hands off head when all its slices have landed. The reducer
-  retires the group when its output buffer is free, which clears the slot and
-  advances head. The result then leaves the port.
+  retires the group after its last read, which clears the slot and advances
+  head. The result then leaves the port.
 
 The merge buffer entries record which group's partial they hold. Every
 receiver asserts that it expects the message. The checks are listed below.
@@ -262,8 +262,10 @@ The models needed the following decisions. They must hold in the RTL.
 #. The scoreboard keeps a ``handed`` bit for the current head. It is set with
    ``reduce_start`` and cleared when head advances, so that a group is handed
    off once.
-#. The reducer issues the last read of a group, and so retires it, only when
-   its output buffer can take the group.
+#. The reducer retires a group one cycle after its last read is granted. A
+   merge write can delay any read, and the output buffer delays the read of a
+   one-slice group, which is copied straight into it. The model lets the
+   environment stall any read, so it covers both.
 #. The latency from a tile's last bank read to its landing must be shorter
    than one tile (64 cycles).
 #. Every decision discards the pair, and the next decision waits for a pair

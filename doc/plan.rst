@@ -301,8 +301,10 @@ all rows following the same sequence of operations. An S = 16 group thus takes a
 reducer's ``retire`` pulse is registered and comes one cycle after the last read of the group has been
 granted. Head advances at the end of that cycle, and the slot can then be given to group g+16. The merge macros
 are single-port, so a partial write takes priority and a reducer read that meets it waits one cycle. The output
-buffer holds one group (four beats). The reducer issues the last read of a group, and so retires it, only when
-the output buffer can take that group.
+buffer holds one group (four beats). The reducer's final addition of a group, which writes the output buffer,
+waits until the buffer is free. A group of more than one slice therefore retires, with its partials all in the
+reducer, while the group before it may still hold the buffer. A group of one slice is copied straight from the
+merge buffer to the output buffer, so its only read, and with it its retirement, waits for the buffer.
 
 Errors
 ======

@@ -126,7 +126,9 @@ Open points
   same run, whose repeat is decided while the other bank is empty, and by the first job, which drops stale tiles.
 * The reducer retires a group of S >= 2 while the previous group still holds the output buffer, and keeps its
   partials in its own registers. The plan (section Scoreboard and reduction) and rule 7 of the model document
-  say that the last read waits until the output buffer can take the group. Results are correct in every run,
-  but the scoreboard pipeline model does not describe this timing.
+  said that the last read waits until the output buffer can take the group. The RTL holds only the final
+  addition, which writes the buffer, and the copy of a one-slice group, until the buffer is free, and its
+  assertion "result written to an unclaimed output buffer" never fired. Both documents now describe that. The
+  scoreboard pipeline model lets the environment stall any read, so its results cover the earlier retirement.
 * The short-fill counterexample needs a bank that is full two cycles after its tag changes, which the 64-beat
   fill never allows, so its case only checks the order that the model gives.
