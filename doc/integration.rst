@@ -161,90 +161,118 @@ propagated and no file sourced. Every port delay counts from the clock's mean ar
 the register that stands for it is named as the ``-reference_pin``. It is the register nearest the mean at
 both SS and FF, and the file's header gives the mean and that register's own arrival at each corner. Read
 with the netlist, the kit's libraries and sign-off's parasitics, the two files give sign-off's worst setup and
-hold slack of every clock within 0.4 ps, in both modes and at both corners (run r12_). Once sign-off has run,
+hold slack of every clock within 1.9 ps, in both modes and at both corners (run r12_). Once sign-off has run,
 ``make views-check`` repeats this comparison and the one below. It fails when a clock's slack differs from
 sign-off's by more than 2% of its period, or when a model is optimistic by more than 2 ps or pessimistic
-by more than 2% of the core period.
+by more than 2% of the core period, on a port group's worst slack or on any single port.
 
 The Liberty models describe the ``func`` mode. Each one is written with its corner's libraries and the
 block's SPEF view, from the ``func`` constraints without their driving cells. Their setup and hold arcs
 include the block's 5% derates, but their clock-to-output arcs do not. You must therefore derate the
 block's instance like your own cells, with ``set_timing_derate -early -cell_delay 0.95`` and ``-late
--cell_delay 1.05``. Without the derate the model is optimistic on its outputs by up to 26 ps at SS. The
+-cell_delay 1.05``. Without the derate the model is optimistic on its outputs by up to 24 ps at SS. The
 models hold no ``shift`` timing, so to time scan shift with the block you use the netlist, the SPEF and the
 ``shift`` constraints.
+
+Each input pin of a model carries the whole capacitance of the block's net behind it, and the pin's arcs
+already contain the delay of that net's wire. Your timer computes your driver's delay into that capacitance
+as if it sat at the pin, while in the layout the wire's resistance shields most of it. The arrival through the
+pin is therefore counted late. The latest load of the net can't switch before the driver's output would with
+the whole capacitance at the pin, so the excess is never more than the wire's delay, and the Elmore delay
+of the wire bounds it. The models take that bound out of their early side:
+
+- every early clock-to-output arc and the minimum clock insertion are shortened by the clock pin's wire
+  delay,
+- every setup requirement is raised by the clock pin's wire delay,
+- every hold requirement is raised by the data pin's own wire delay.
+
+The reset pins keep their setup arcs, because their bound below ignores the clock latency. The late side is
+left as written, and there the same effect makes the model pessimistic.
+
+==============================  =======  =======
+Wire delay                      SS       FF
+==============================  =======  =======
+``clk``                         8.7 ps   9.0 ps
+``pclk``                        7.2 ps   7.7 ps
+longest input (``scan_in[2]``)  15.2 ps  15.4 ps
+==============================  =======  =======
+
+Without this bound the models were optimistic by up to 2.8 ps on output hold and input setup on the
+released layout. With it, each of 18 buffers and inverters of the kit driving ``clk`` at SS left the model
+pessimistic by 4.5 to 7.7 ps on ``r_valid`` hold and ``w_valid`` setup.
 
 The table compares each port group timed with the model alone, under a top with the same ports, against the
 routed netlist with the SPEF view of the same corner. Both sessions read the ``func`` constraints with every
 port delay counted from the clock edge at the clock pin, because the model has no inner register to refer
 to. The slacks are therefore not the block's budgets, and an input's hold slack, for example, is short by
-about the clock tree's latency. A positive difference means that the model is optimistic. Direction "in" is an input to its
-first register and "out" a register to its output. The groups are ``w_*`` (weight), ``a_*`` (activation),
-``r_*`` (result), ``apb_*`` (apb), ``scan_en`` with ``scan_in`` and ``scan_out`` (scan), and each reset
-pin alone. Slacks and differences are in ps.
+about the clock tree's latency. Model and Netlist are the group's worst slack, and Single ports gives the
+lowest and highest difference of any one port of the group. A positive difference means that the model is
+optimistic. Direction "in" is an input to its first register and "out" a register to its output. The groups
+are ``w_*`` (weight), ``a_*`` (activation), ``r_*`` (result), ``apb_*`` (apb), ``scan_en`` with ``scan_in``
+and ``scan_out`` (scan), and each reset pin alone. Slacks and differences are in ps.
 
-==========  =========  =====  ======  ========  ========  ==========  ====
-Ports       Direction  Check  Corner  Model     Netlist   Difference  Run
-==========  =========  =====  ======  ========  ========  ==========  ====
-weight      in         setup  SS         560.8     559.6        +1.1  r12_
-weight      in         hold   SS        -209.9    -208.5        -1.3  r12_
-weight      out        setup  SS          91.8      93.5        -1.7  r12_
-weight      out        hold   SS         409.3     408.2        +1.1  r12_
-activation  in         setup  SS         464.5     468.2        -3.7  r12_
-activation  in         hold   SS        -198.9    -199.0        +0.1  r12_
-activation  out        setup  SS        -103.9    -102.0        -2.0  r12_
-activation  out        hold   SS         471.7     470.7        +1.1  r12_
-result      in         setup  SS         382.5     382.0        +0.5  r12_
-result      in         hold   SS        -177.9    -176.9        -1.0  r12_
-result      out        setup  SS        -110.0    -108.0        -2.1  r12_
-result      out        hold   SS         392.9     392.0        +0.9  r12_
-apb         in         setup  SS        4948.7    4947.5        +1.2  r12_
-apb         in         hold   SS         -30.7     -29.4        -1.2  r12_
-apb         out        setup  SS        5009.9    5011.4        -1.5  r12_
-apb         out        hold   SS         142.4     141.2        +1.2  r12_
-scan        in         setup  SS         634.6     637.1        -2.5  r12_
-scan        in         hold   SS        -232.2    -233.3        +1.1  r12_
-scan        out        setup  SS         122.3     123.5        -1.2  r12_
-scan        out        hold   SS         154.1     152.9        +1.2  r12_
-rst_n       in         setup  SS         951.8     952.1        -0.3  r12_
-rst_n       in         hold   SS          none      none           -  r12_
-presetn     in         setup  SS         956.9     957.0         0.0  r12_
-presetn     in         hold   SS          none      none           -  r12_
-weight      in         setup  FF         579.5     578.2        +1.3  r12_
-weight      in         hold   FF        -133.1    -131.6        -1.5  r12_
-weight      out        setup  FF         307.3     309.1        -1.8  r12_
-weight      out        hold   FF         222.5     221.2        +1.3  r12_
-activation  in         setup  FF         477.5     479.7        -2.1  r12_
-activation  in         hold   FF        -119.0    -119.2        +0.2  r12_
-activation  out        setup  FF         160.3     162.2        -1.8  r12_
-activation  out        hold   FF         260.7     259.5        +1.2  r12_
-result      in         setup  FF         420.3     420.0        +0.3  r12_
-result      in         hold   FF        -110.8    -110.0        -0.8  r12_
-result      out        setup  FF         149.2     151.0        -1.8  r12_
-result      out        hold   FF         226.0     224.6        +1.4  r12_
-apb         in         setup  FF        5064.6    5063.4        +1.2  r12_
-apb         in         hold   FF         -23.5     -22.1        -1.4  r12_
-apb         out        setup  FF        5101.5    5103.1        -1.6  r12_
-apb         out        hold   FF          72.4      71.1        +1.3  r12_
-scan        in         setup  FF         610.9     613.4        -2.5  r12_
-scan        in         hold   FF        -136.9    -138.0        +1.1  r12_
-scan        out        setup  FF         319.4     320.9        -1.6  r12_
-scan        out        hold   FF          80.1      78.8        +1.3  r12_
-rst_n       in         setup  FF         974.2     974.4        -0.1  r12_
-rst_n       in         hold   FF          none      none           -  r12_
-presetn     in         setup  FF         976.0     976.0         0.0  r12_
-presetn     in         hold   FF          none      none           -  r12_
-==========  =========  =====  ======  ========  ========  ==========  ====
+==========  =========  =====  ======  ======  =======  ==========  =============  ====
+Ports       Direction  Check  Corner   Model  Netlist  Difference   Single ports  Run
+==========  =========  =====  ======  ======  =======  ==========  =============  ====
+weight      in         setup  SS       514.5    520.7        -6.2   -8.2 to -6.2  r12_
+weight      in         hold   SS      -190.2   -187.1        -3.1  -11.1 to -3.0  r12_
+weight      out        setup  SS       112.2    115.3        -3.1   -3.1 to -3.1  r12_
+weight      out        hold   SS       380.7    386.4        -5.7   -5.7 to -5.7  r12_
+activation  in         setup  SS       443.9    455.0       -11.1  -11.1 to -6.1  r12_
+activation  in         hold   SS      -196.3   -189.7        -6.6   -6.6 to -3.0  r12_
+activation  out        setup  SS      -105.9   -103.0        -2.9   -2.9 to -2.9  r12_
+activation  out        hold   SS       461.5    467.4        -5.8   -5.8 to -5.8  r12_
+result      in         setup  SS       360.8    367.7        -6.9   -6.9 to -6.9  r12_
+result      in         hold   SS      -157.5   -152.4        -5.0   -5.0 to -5.0  r12_
+result      out        setup  SS       -97.0    -93.9        -3.1   -3.3 to -2.2  r12_
+result      out        hold   SS       364.2    369.8        -5.6   -6.4 to -5.5  r12_
+apb         in         setup  SS      4940.9   4946.8        -5.8  -11.5 to -5.8  r12_
+apb         in         hold   SS       -30.9    -29.2        -1.7   -3.1 to -1.5  r12_
+apb         out        setup  SS      5008.1   5009.8        -1.7   -1.8 to -1.7  r12_
+apb         out        hold   SS       137.3    142.7        -5.4   -5.5 to -5.4  r12_
+scan        in         setup  SS       607.1    615.8        -8.7  -10.3 to -7.1  r12_
+scan        in         hold   SS      -214.6   -204.9        -9.8  -12.9 to -5.6  r12_
+scan        out        setup  SS       110.2    112.8        -2.6   -3.3 to -1.5  r12_
+scan        out        hold   SS       154.5    159.9        -5.5   -5.9 to -5.5  r12_
+rst_n       in         setup  SS       951.8    952.1        -0.3   -0.3 to -0.3  r12_
+rst_n       in         hold   SS        none     none           -              -  r12_
+presetn     in         setup  SS       956.8    956.8         0.0     0.0 to 0.0  r12_
+presetn     in         hold   SS        none     none           -              -  r12_
+weight      in         setup  FF       551.5    557.9        -6.4   -6.9 to -6.4  r12_
+weight      in         hold   FF      -121.3   -118.0        -3.3   -7.7 to -3.1  r12_
+weight      out        setup  FF       317.8    320.9        -3.1   -3.1 to -3.1  r12_
+weight      out        hold   FF       203.5    209.4        -5.9   -5.9 to -5.9  r12_
+activation  in         setup  FF       462.6    472.5        -9.9   -9.9 to -6.4  r12_
+activation  in         hold   FF      -120.8   -114.2        -6.7   -6.7 to -3.0  r12_
+activation  out        setup  FF       159.7    162.7        -3.0   -3.0 to -3.0  r12_
+activation  out        hold   FF       251.5    257.5        -6.0   -6.0 to -6.0  r12_
+result      in         setup  FF       404.2    411.6        -7.4   -7.4 to -7.4  r12_
+result      in         hold   FF      -103.5    -98.2        -5.3   -5.3 to -5.3  r12_
+result      out        setup  FF       159.7    162.6        -2.9   -3.1 to -2.8  r12_
+result      out        hold   FF       201.3    207.4        -6.1   -6.2 to -5.8  r12_
+apb         in         setup  FF      5057.0   5063.2        -6.2   -9.2 to -6.2  r12_
+apb         in         hold   FF       -23.2    -21.2        -2.0   -2.0 to -1.9  r12_
+apb         out        setup  FF      5100.3   5102.2        -1.9   -1.9 to -1.8  r12_
+apb         out        hold   FF        66.0     71.7        -5.7   -5.8 to -5.7  r12_
+scan        in         setup  FF       589.5    598.8        -9.3  -12.4 to -8.0  r12_
+scan        in         hold   FF      -125.8   -116.0        -9.8  -13.0 to -5.4  r12_
+scan        out        setup  FF       314.0    316.9        -2.8   -3.3 to -1.8  r12_
+scan        out        hold   FF        76.9     82.8        -5.9   -6.0 to -5.8  r12_
+rst_n       in         setup  FF       974.1    974.3        -0.1   -0.1 to -0.1  r12_
+rst_n       in         hold   FF        none     none           -              -  r12_
+presetn     in         setup  FF       975.9    975.9         0.0     0.0 to 0.0  r12_
+presetn     in         hold   FF        none     none           -              -  r12_
+==========  =========  =====  ======  ======  =======  ==========  =============  ====
 
 .. _r12: ../runs/r12_handoff_views.rst
 
-The differences stay within 2 ps, except on four input setup checks and one output setup check, where the
-model is pessimistic by 2.1 to 3.7 ps. The model agrees with the layout tool's own timing of the netlist,
-which gives 464.5 ps on the worst activation input at SS as the model does. The open timer that sign-off
-uses computes some gates on these paths faster (an ``AO331x1`` on the ``a_valid`` path takes 41.6 ps there
-and 45.1 ps in the layout tool), so the difference lies between the two timers and a model written by the
-layout tool keeps it. A model written by the open timer itself missed by up to 32 ps. The remaining
-difference is on the safe side, and you need to add nothing for it.
+No group and no single port is optimistic. The model is pessimistic by up to 13.0 ps on one port
+(``scan_in[2]`` hold, whose wire delay is 15.2 ps) and by up to 11.1 ps on a group (activation input setup
+at SS). Of the latter, 2.4 ps lies between the two timers. The layout tool, which writes the models, adds a
+delay where several inputs of one gate carry the same signal and switch together, and the open timer that
+sign-off uses does not. An ``AO331x1`` on the ``a_valid`` path takes 45.4 ps in the layout tool and 41.8 ps in
+the open timer. Every difference is on the safe side, so no row needs an addition from you beyond the derate
+above and the reset bounds below.
 
 The reset inputs need a bound from you. Inside the block, the paths from ``rst_n`` and ``presetn`` to the
 first stage of their synchronizers are bounded by ``set_max_delay 1000 -ignore_clock_latency``, with no hold
@@ -267,7 +295,7 @@ The bounds on the crossings between ``clk`` and ``pclk`` lie wholly inside the b
 off. No port path crosses the clocks, so the models need no arc for them.
 
 The SPEF view is the layout flow's own extraction. With it, the block's worst ``func`` setup slack at SS is
-36.2 ps, against 42.7 ps with sign-off's extraction.
+41.7 ps, against 49.6 ps with sign-off's extraction.
 
 Pins
 ====

@@ -54,7 +54,8 @@ views-readback:
 
 # Hand-off views against sign-off
 # The stand-alone constraints must give sign-off's slack per clock with its parasitics and libraries, and
-# each timing model the netlist's slack per port group. Sign-off's results must be in VIEWS_SIGNOFF.
+# each timing model the netlist's slack per port and per port group. Sign-off's results must be in
+# VIEWS_SIGNOFF.
 VIEWS_SIGNOFF ?= build/signoff/naxos_gemv
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_TOLERANCE_PCT = 2

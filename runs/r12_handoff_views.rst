@@ -151,14 +151,78 @@ The target was seen to fail on a bad view. With ``w_valid`` taken out of the fin
 read-back reported 656 LEF and GDS pins against 655 ports and 286 west pins against 285, and ``make views``
 stopped with an error.
 
-Open
-----
+Open at this point
+------------------
 
 - The SRAM cells in the GDS are empty, because the kit has no layout for its SRAMs. The read-back only notes
   it, and the integrator must merge real SRAM layouts.
 - The SPEF view is the flow's extraction. With it the ``func`` setup slack at SS is 36.2 ps, against 42.7 ps
   with sign-off's.
 - ``make views`` reads each mode's constraints at one corner only. ``make views-check`` reads both at both
-  corners, but runs in neither CI nor ``make signoff``.
+  corners. It was then in neither CI nor ``make signoff``, and ``make signoff`` has run it since.
 - The five pessimistic setup rows of the models remain, for the reason above.
-- None of this was run on the release layout.
+- None of this was run on the release layout at this point. The next section covers it.
+
+Release layout
+--------------
+
+The views were built again from a copy of the release layout, in the same way as above, with that layout's
+sign-off results as ``VIEWS_SIGNOFF``. The plain models came out byte for byte as those of the release
+build, and the first ``make views-check`` failed on eight rows, with the model optimistic by 2.4 to 2.7 ps
+on the weight input setup and on the hold of every streaming output, at both corners:
+
+::
+
+   compare: weight     in        setup slow       523.2     520.7      2.5  FAIL
+   compare: result     out       hold  slow       372.4     369.8      2.7  FAIL
+   compare: weight     in        setup fast       560.4     557.9      2.6  FAIL
+
+On these paths the layout tool and the open timer time the netlist alike (399.14 against 399.08 ps from
+``clk`` to ``r_valid`` on the early side). The difference lies at the clock pin. In the model session the
+pin is a lumped 12.8 fF, and the ``BUFx4`` driving it takes 18.3 ps. In the netlist session the same driver
+sees the RC net, takes 15.5 ps to the pin, and the wire to the root buffer adds 7.5 ps, which the model's arc
+already holds. With an ideal ramp on every input in place of the driving cells, no port differed by more than
+0.8 ps, so the whole excess lies in the driver's delay into the pin's lumped capacitance. With each of 18
+buffers and inverters of the kit on ``clk`` at SS the excess was 1.0 to 3.8 ps. The 2.4 ps of pessimism on
+the activation input setup has another cause: the layout tool adds a delay where several inputs of one gate
+carry the same signal, and the open timer does not (``AO331x1`` on the ``a_valid`` path, 45.4 against
+41.8 ps).
+
+The fix bounds the early side of each model by the Elmore delay of the wire behind each input pin, taken
+from the SPEF view, as the integration notes describe (``clk`` 8.7 ps, ``pclk`` 7.2 ps, ``scan_in[2]``
+15.2 ps at SS). The comparison now also judges each port alone. Run with that on the old models, it failed on
+six more rows, where one port was optimistic by up to 2.8 ps while the group's worst slack was not.
+
+=====================================  ======  =====
+Model less netlist, ps                 Before  After
+=====================================  ======  =====
+``weight`` input setup, SS             +2.5    -6.2
+``weight`` output hold, SS             +2.6    -5.7
+``activation`` output hold, SS         +2.4    -5.8
+``result`` output hold, SS             +2.7    -5.6
+``weight`` input setup, FF             +2.6    -6.4
+``weight`` output hold, FF             +2.6    -5.9
+``activation`` output hold, FF         +2.6    -6.0
+``result`` output hold, FF             +2.4    -6.1
+most optimistic single port            +2.8    0.0
+most pessimistic single port           -11.0   -13.0
+most pessimistic group                 -3.1    -11.1
+rows failing, with the per-port check  14      0
+=====================================  ======  =====
+
+``make views`` took 128 s and ``make views-check`` 7 minutes, 2 more than before because each port is now
+timed alone. The stand-alone constraints gave sign-off's slacks within 1.9 ps (the ``path delay`` group at
+SS, 675.2 against 673.3 ps). The check was seen to fail on a bad model: with the late clock-to-output arc of
+``apb_rdata[16]`` in the slow model made 5 ps shorter, it reported ``FAIL (apb_rdata[16] optimistic by
+3.5)`` and ``make`` exited 2. The group's worst slack alone would have passed there, at -0.7 ps, because
+``apb_ready`` lies within 1 ps of that port.
+
+Not covered:
+
+- The bound rests on the argument in the integration notes. The drivers were tried on ``clk`` at SS only,
+  on ``r_valid`` hold and ``w_valid`` setup.
+- The late side has no bound. It is pessimistic by measurement, by 1.6 to 4.9 ps with the 18 drivers.
+- The timers' difference at gates whose inputs switch together stays in the models. Here it only makes
+  them pessimistic, but nothing bounds it on the early side.
+- An arc error smaller than a port's pessimism, up to 13 ps, passes the check. A 5 ps error on an output
+  hold arc would leave that row at about -0.6 ps.

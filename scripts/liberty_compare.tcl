@@ -55,30 +55,51 @@ puts -nonewline $channel $constraints
 close $channel
 read_quiet "func constraints counted from the clock pins read" [list read_sdc $sdc_file]
 
-# Find the worst slack of each port group, each way
+# Find the worst slack of each port, each way
+# A group's slack is the worst of its ports. Each port is also judged alone, so that one wrong arc shows
+# even where another port of the group is worse.
 set slacks {}
+set port_count 0
 dict for {group directions} $port_groups {
   dict for {direction names} $directions {
-    set ports [get_ports $names]
     set option [expr {$direction eq "in" ? "-from" : "-to"}]
-    foreach {side check} {max setup min hold} {
-      set worst none
-      foreach end [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set slack [sta::time_sta_ui [$end slack]]
-        if {$worst eq "none" || $slack < $worst} {
-          set worst $slack
+    foreach port [get_ports $names] {
+      incr port_count
+      foreach {side check} {max setup min hold} {
+        set worst none
+        foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [sta::time_sta_ui [$end slack]]
+          if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+          }
         }
+        dict set slacks [list $group $direction $check] [get_full_name $port] $worst
       }
-      dict set slacks [list $group $direction $check] $worst
     }
   }
 }
 set channel [open $work_dir/${part}_$corner.slacks w]
 puts $channel $slacks
 close $channel
+puts "compare: timed $port_count ports of the $part at $corner"
+
+proc worst_of {values} {
+  set worst none
+  foreach value $values {
+    if {$value ne "none" && ($worst eq "none" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc number {value} {
+  return [expr {$value eq "none" ? "none" : [format %.1f $value]}]
+}
 
 # Tabulate model against netlist once both are timed
-# The model may be pessimistic by up to 2% of the shortest period, and optimistic by at most 2 ps.
+# The model may be pessimistic by up to 2% of the shortest period, and optimistic by at most 2 ps, on the
+# group's worst slack and on every port.
 if {$part eq "netlist"} {
   set channel [open $work_dir/model_$corner.slacks r]
   set model_slacks [read $channel]
@@ -86,24 +107,64 @@ if {$part eq "netlist"} {
   set shortest [tcl::mathfunc::min {*}[lmap clock [all_clocks] {sta::time_sta_ui [$clock period]}]]
   set optimistic_limit 2.0
   set pessimistic_limit [expr {$shortest * 0.02}]
-  puts [format "compare: %-10s %-9s %-5s %-6s %9s %9s %8s" group direction check corner model netlist diff]
-  dict for {key netlist_slack} $slacks {
+  puts [format "compare: %-10s %-9s %-5s %-6s %9s %9s %8s %17s" group direction check corner model netlist diff \
+    "ports low..high"]
+  dict for {key netlist_ports} $slacks {
     lassign $key group direction check
-    set model_slack [dict get $model_slacks $key]
+    set model_ports [dict get $model_slacks $key]
+    set model_slack [worst_of [dict values $model_ports]]
+    set netlist_slack [worst_of [dict values $netlist_ports]]
+    set notes {}
+
+    # Judge each port
+    set lowest none
+    set highest none
+    dict for {port netlist_port} $netlist_ports {
+      set model_port [dict get $model_ports $port]
+      if {$model_port eq "none" || $netlist_port eq "none"} {
+        if {$model_port ne $netlist_port} {
+          lappend notes "$port timed in one session only"
+        }
+        continue
+      }
+      set difference [expr {$model_port - $netlist_port}]
+      if {$lowest eq "none" || $difference < [lindex $lowest 0]} {
+        set lowest [list $difference $port]
+      }
+      if {$highest eq "none" || $difference > [lindex $highest 0]} {
+        set highest [list $difference $port]
+      }
+    }
+    if {$highest ne "none" && [lindex $highest 0] > $optimistic_limit} {
+      lappend notes [format "%s optimistic by %.1f" [lindex $highest 1] [lindex $highest 0]]
+    }
+    if {$lowest ne "none" && -[lindex $lowest 0] > $pessimistic_limit} {
+      lappend notes [format "%s pessimistic by %.1f" [lindex $lowest 1] [expr {-[lindex $lowest 0]}]]
+    }
+
+    # Judge the group's worst slack
     if {$model_slack eq "none" || $netlist_slack eq "none"} {
-      set passed [expr {$model_slack eq $netlist_slack}]
-      puts [format "compare: %-10s %-9s %-5s %-6s %9s %9s %8s  %s" $group $direction $check $corner \
-        $model_slack $netlist_slack - [expr {$passed ? "ok" : "FAIL"}]]
+      set difference -
+      if {$model_slack ne $netlist_slack} {
+        lappend notes "group timed in one session only"
+      }
     } else {
-      set difference [expr {$model_slack - $netlist_slack}]
-      set passed [expr {$difference <= $optimistic_limit && -$difference <= $pessimistic_limit}]
-      set verdict [expr {!$passed ? "FAIL" : abs($difference) > $optimistic_limit ? "ok, pessimistic" : "ok"}]
-      puts [format "compare: %-10s %-9s %-5s %-6s %9.1f %9.1f %8.1f  %s" $group $direction $check $corner \
-        $model_slack $netlist_slack $difference $verdict]
+      set difference [format %.1f [expr {$model_slack - $netlist_slack}]]
+      if {$difference > $optimistic_limit || -$difference > $pessimistic_limit} {
+        lappend notes "group worst out of bounds"
+      }
     }
-    if {!$passed} {
+    set range [expr {$lowest eq "none" ? "-" : [format "%.1f..%.1f" [lindex $lowest 0] [lindex $highest 0]]}]
+    if {[llength $notes]} {
+      set verdict "FAIL ([join $notes {, }])"
       incr failures
+    } elseif {$difference ne "-" && -$difference > $optimistic_limit} {
+      set verdict "ok, pessimistic"
+    } else {
+      set verdict ok
     }
+    puts [format "compare: %-10s %-9s %-5s %-6s %9s %9s %8s %17s  %s" $group $direction $check $corner \
+      [number $model_slack] [number $netlist_slack] $difference $range $verdict]
   }
 }
 
