@@ -137,6 +137,24 @@ iteration, all with free tracks.
      - 38
      - 0
      - die 34,129 um2, cells 7,286 um2
+   * - `Testbench cases from the protocol models <r15_model_cases.rst>`_
+     - c51696e
+     - testbench, sign-off design, bench and coverage pass, 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Release run <r16_release_run.rst>`_
+     - 5f4bd0d
+     - make signoff --release from a clean clone, SIGNOFF PASS, own checks, views and path report pass
+     - +49.6 ps
+     - 0
+     - +9.6 ps
+     - 38
+     - 0
+     - die 34,129 um2, cells 7,286 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
