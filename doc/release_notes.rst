@@ -74,9 +74,10 @@ Known weaknesses
   worst ``func`` setup slack at SS is 41.7 ps, against 49.6 ps with sign-off's.
 * The timing models are pessimistic by up to 13 ps on single ports, so an arc error smaller than a port's
   pessimism would pass ``make views-check``.
-* Five control-logic mutants of sign-off's draw survive (reset values of two tag valid bits in the top and of
-  the reducer's operand selects). Both mutant bars are met with them. Run record Mutant proofs gives what
-  was proved about each.
+* Five control-logic mutants of sign-off's draw survive in the release run (two stage tag valid bits in the
+  top and three in the reducer's operand selects). Both mutant bars are met with them. A test added after the
+  release (a73a80b) kills the two tag mutants. The other three are proved equivalent only under an assumption
+  that is not proved yet (run record The five surviving control mutants).
 * The trials that reset a domain during an error handshake reach their windows through fixed timing. A change
   of the RTL's latencies could move them out of their windows without a failure.
 * The scoreboard pipeline model is cut to a window of 2 slots, 3 groups and 2 slices, and leaves out a second

@@ -50,3 +50,22 @@ File                       Bytes        Read back by
 
 The SRAM cells in the GDS are empty, because the kit has no layout for its SRAMs, and the read-back notes them.
 The two SPEF files are the same, because the extraction rules hold one process corner.
+
+After the release
+-----------------
+
+A test that kills two of the five surviving control mutants landed after the release, in a73a80b (run record
+The five surviving control mutants). It changes only the bench, so the layout and its figures stand. The
+checks that read the bench ran again in the work tree of a73a80b:
+
+::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+
+Mutants 100 and 105 are now caught, so control mutants are 17 of 20 caught (85%, against 75% in the release
+run) and all mutants 30 of 30. Coverage stays at 99.8% of lines and 99.7% of branches. The full sign-off was
+not run again on a73a80b.
