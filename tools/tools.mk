@@ -102,3 +102,14 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
 	  echo "tools: found $$tool"; \
 	done
+
+# The surviving mutants on the whole top with the equivalence checker, then the
+# proofs of scripts/proofs.mk
+MUTANT_CHECKER_BUDGET ?= 600
+
+.PHONY: mutant-proofs-checker
+
+mutant-proofs-checker:
+	EQCHECK="$(EQCHECK)" GATESYN="$(GATESYN)" LIBRARIES="$(CELL_LIBS) $(MACRO_LIBS)" \
+	MUTANT_CHECKER_BUDGET=$(MUTANT_CHECKER_BUDGET) MUTANT_CHECKER=tools/mutant_checker.sh \
+	MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) MUTANT_PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) scripts/mutant_proofs.sh
