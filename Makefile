@@ -15,6 +15,7 @@ include flow/views.mk
 include model/murphi/model.mk
 include scripts/own_checks.mk
 include scripts/reports.mk
+include scripts/proofs.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 
@@ -26,6 +27,7 @@ help:
 	@echo "make path-report worst paths of each kind, with sign-off's parasitics"
 	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make mutant-proofs  proofs of the mutants that no test kills (outside CI)"
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
