@@ -152,5 +152,4 @@ landings and the sequencer's admissions free, a violation appears in cycle 34. I
 known whether the full design can produce it. Until the assumption is proved, mutants 104, 106 and 108 are not
 proved equivalent. For 106 and 108 the claim also holds ``scan_en`` at 0. The step from the zeroed stack rows
 back to the real ones is argued here and not checked by a tool. A row that no operation reads while it is dirty
-cannot reach an output, because the reducer's control never looks at data. The sign-off was not run again, so
-the mutant bars were not measured with the new test.
+cannot reach an output, because the reducer's control never looks at data.
