@@ -155,6 +155,15 @@ iteration, all with free tracks.
      - 38
      - 0
      - die 34,129 um2, cells 7,286 um2
+   * - `The five surviving control mutants <r11_mutant_proofs.rst>`_
+     - 7c051cd
+     - two mutants killed by a test, three proved only under an open assumption; make mutant-proofs fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
