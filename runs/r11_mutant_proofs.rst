@@ -79,17 +79,13 @@ No test can kill these three if the reducer's plan is sound, so ``make mutant-pr
 reducer's ports. A proof at the reducer covers the top, because everything else is the same in both designs.
 
 The equivalence checker was tried first (``make mutant-proofs-checker``, ``tools/mutant_checker.sh``), on the
-whole top with both resets held for two cycles and registers free. It found no proof within 600 s:
+whole top with both resets held for two cycles and registers free. ``make mutant-proofs-checker`` took 24
+minutes and found no proof of any of the three within 600 s each (mutant 104 at 494 s, 106 and 108 at 467 s
+and 474 s). Each run ended undecided, with no relation found between the registers of the two designs, and
+offered a weaker claim in which the registers left unset by the reset may take any value after it. That claim
+was not tried. The tool's own lines are kept among the tool log excerpts in ``tools/logs/``.
 
-::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 470 s;
-   no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with
-   unset_registers: chosen_after_reset
-
-CHECKER
-
-On the reducer alone, with every input free, it reported NOT-EQUIVALENT for all three (104 at frame 1366, 106
+On the reducer alone, with every input free, it found the designs different for all three (104 at frame 1366, 106
 at frame 26, 108 at frame 150, each with an incomplete witness). These differences need a slice count that
 changes during a plan, or ``scan_en`` raised just after a reset, and the open tools stand in with those two
 conditions stated.

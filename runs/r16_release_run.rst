@@ -19,7 +19,7 @@ The rest of the target passed as well:
 
 ::
 
-   eqcheck: Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equiv-final: the routed netlist is equal to the RTL, with scan_en held at 0 (tool log excerpts in tools/logs/)
    8 passed, 0 failed                                   (own checks)
    views: wrote 9 views into build/flow/views
    readback: the layout views read back
