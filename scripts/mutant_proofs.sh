@@ -19,6 +19,11 @@ for tool in yosys yosys-abc tclsh patch; do
   command -v $tool > /dev/null || { echo "mutant-proofs: $tool is missing"; exit 1; }
 done
 
+# Write the stack row masks of the reducer proofs
+mkdir -p "$out"
+stack_mask=$out/stack_mask.v
+tclsh scripts/stack_mask.tcl "$stack_mask" || { echo "mutant-proofs: the stack masks were not written"; exit 1; }
+
 # Turn every flip-flop of one design into a port pair, with clock gates as enables
 prepare() {
   local dir=$1 name=$2 top=$3 rtl=$4
@@ -27,8 +32,8 @@ prepare() {
   local sources=""
   for file in $files; do sources="$sources $rtl/$file.sv"; done
   yosys -q -l "$dir/prepare_$name.log" -p "
-    read_verilog $cases/clock_gate_model.v
-    read_verilog -lib $cases/macro_boxes.v
+    read_verilog -sv sim/ICGx1_ASAP7_75t_L.sv
+    read_verilog -sv -lib sim/fakeram7_64x21.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv
     read_slang --top $top --ignore-assertions $sources
     hierarchy -top $top
     proc
@@ -204,12 +209,12 @@ prove result_bit naxos_reducer result_bit counterexample dprove -reset_frames "0
 # The stack lemma fails when the slice count may change during a plan, which the bounded search shows.
 for patch in sel_left_reset sel_left_unreset; do
   prove $patch naxos_reducer $patch proved dprove -reset_frames "0 1" -resets "rst rst_port" -hold scan_en=0 \
-    -assume $cases/slices_steady.v -force "$stack_rows" -extra $cases/stack_mask.v -lemma $cases/stack_clean.v
+    -assume $cases/slices_steady.v -force "$stack_rows" -extra $stack_mask -lemma $cases/stack_clean.v
 done
 prove stack_free_slices naxos_reducer none counterexample search -reset_frames "0 1" -resets "rst rst_port" \
-  -hold scan_en=0 -force "$stack_rows" -extra $cases/stack_mask.v -lemma $cases/stack_clean.v
+  -hold scan_en=0 -force "$stack_rows" -extra $stack_mask -lemma $cases/stack_clean.v
 prove result_bit_stack naxos_reducer result_bit counterexample dprove -reset_frames "0 1" -resets "rst rst_port" \
-  -hold scan_en=0 -assume $cases/slices_steady.v -force "$stack_rows" -extra $cases/stack_mask.v \
+  -hold scan_en=0 -assume $cases/slices_steady.v -force "$stack_rows" -extra $stack_mask \
   -lemma $cases/stack_clean.v
 
 # Sum up by mutant
