@@ -27,14 +27,8 @@ $GATESYN ref --top naxos_gemv $lib_options --ignore-assertions -o "$work/in/muta
   > "$work/ref_mutant.log" 2>&1 || exit 4
 
 # Map the mutant to gate cells, because the checker reads word cells only in the golden design
-cat > "$work/boxes.v" << 'EOF'
-(* blackbox *) module fakeram7_64x21 (input clk, input ce_in, input we_in, input [5:0] addr_in, input [20:0] wd_in, output [20:0] rd_out); endmodule
-(* blackbox *) module fakeram7_64x256 (input clk, input ce_in, input we_in, input [5:0] addr_in, input [255:0] wd_in, output [255:0] rd_out); endmodule
-(* blackbox *) module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out); endmodule
-(* blackbox *) module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE); endmodule
-EOF
 yosys -q -l "$work/gates.log" -p "
-  read_verilog -lib $work/boxes.v
+  read_verilog -sv -lib sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x21.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv
   read_verilog -icells $work/in/mutant.v
   hierarchy -top naxos_gemv
   proc
