@@ -161,7 +161,8 @@ propagated and no file sourced. Every port delay counts from the clock's mean ar
 the register that stands for it is named as the ``-reference_pin``. It is the register nearest the mean at
 both SS and FF, and the file's header gives the mean and that register's own arrival at each corner. Read
 with the netlist, the kit's libraries and sign-off's parasitics, the two files give sign-off's worst setup and
-hold slack of every clock within 1.9 ps, in both modes and at both corners (run r12_). Once sign-off has run,
+hold slack of every clock within 1.9 ps, in both modes and at both corners (run r12_, section Release layout,
+on the layout of 80c3ce0, and the release run of 5f4bd0d). Once sign-off has run,
 ``make views-check`` repeats this comparison and the one below. It fails when a clock's slack differs from
 sign-off's by more than 2% of its period, or when a model is optimistic by more than 2 ps or pessimistic
 by more than 2% of the core period, on a port group's worst slack or on any single port.
@@ -367,28 +368,28 @@ Hand-off figures
      - Run
    * - scoreboard loop, worst setup slack at SS
      - +208 ps
-     - Sign-off run 5, own check
+     - Sign-off run 5, 80c3ce0, own check
    * - workload throughput, tiles in random order
      - 96.3% of one tile per 64 cycles
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - worst setup slack at SS, ``func`` / ``shift``
      - +49.6 ps / +673.3 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - worst hold slack at FF
      - +9.6 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - power at the workload, 1.0 GHz (estimate)
      - 76.0 mW, of which 54.0 mW in the macros
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - static IR drop inside the block, worst rail (estimate)
      - 1.39% (9.7 mV)
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - ``clk`` insertion at SS (min, mean, max)
      - 250.5, 263.5, 277.1 ps
-     - Sign-off run 5, clock report
+     - Sign-off run 5, 80c3ce0, clock report
    * - ``pclk`` insertion at SS (min, mean, max)
      - 65.0, 67.0, 74.3 ps
-     - Sign-off run 5, clock report
+     - Sign-off run 5, 80c3ce0, clock report
 
 The power and IR figures are estimates, because the SRAM models carry no power data. The analysis assumes
 3 mW for each 64x256 and 256x128 macro and 0.5 mW for each 64x21 macro, as the specification does. The block's

@@ -572,7 +572,7 @@ Outline
      - core inside a 2.16 um ring
    * - utilization
      - 56.1% at floorplan, 57.2% placed, 59.6% final
-     - (11,966 + 5,587 + 703) / 32,519 at floorplan, placed and final (Sign-off run 5)
+     - (11,966 + 5,587 + 703) / 32,519 at floorplan, placed and final (Sign-off run 5, 80c3ce0)
 
 The core starts one grid step in from the die corner, so rows and M4 tracks line up from its origin. If you move
 a macro, keep its lower edge on the 2.16 um grid.
@@ -781,7 +781,7 @@ widening them took the flow's own static IR estimate from 4.3% to 2.2% (First la
 
 Static IR drop must stay within 3% per rail. The analysis adds the assumed macro power given in the
 integration notes to the cell power of the workload run. Sign-off measures 1.39% (9.7 mV) on the worst rail,
-an estimate because of the assumed macro power (Sign-off run 5).
+an estimate because of the assumed macro power (Sign-off run 5, 80c3ce0).
 
 Clock tree and timing budget
 ----------------------------
@@ -797,7 +797,7 @@ M7.
 The SRAM clock pins are taken off the net before the tree is built and hung on it afterwards. Each SRAM is
 clocked through a BUFx8 of its own, placed at the driver of the net two buffers above the nearest register
 leaf. The SRAMs therefore take their edge before the mean register arrival (53.5 ps at SS and 28.0 ps at FF,
-clock report, Sign-off run 5). This is done because their inputs need 50 ps of hold, while the paths into them
+clock report, Sign-off run 5, 80c3ce0). This is done because their inputs need 50 ps of hold, while the paths into them
 have ample setup slack. The separate buffer is needed because the long macro wire, hung directly on a
 mid-level net, delayed the registers below it by about 100 ps and broke the port register skew (Clock tree
 fix).
@@ -822,43 +822,43 @@ which carries the spare cells.
      - Run
    * - ``clk`` insertion at SS (min, mean, max)
      - 250.5, 263.5, 277.1 ps
-     - clock report, Sign-off run 5
+     - clock report, Sign-off run 5, 80c3ce0
    * - register skew
      - 26.6 ps at SS, 20.6 ps at FF
-     - clock report, Sign-off run 5
+     - clock report, Sign-off run 5, 80c3ce0
    * - clock skew
      - 27.1 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - port register skew
      - 12.3 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - ``clk`` tree buffers, clock gates
      - 811, 176 (12 of them spares)
-     - clock report, Sign-off run 5
+     - clock report, Sign-off run 5, 80c3ce0
    * - ``pclk`` insertion at SS
      - 65 to 74 ps
-     - clock report, Sign-off run 5
+     - clock report, Sign-off run 5, 80c3ce0
    * - setup slack, ``func``, SS
      - +49.6 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - hold slack, FF
      - +9.6 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - setup slack, ``shift``, SS
      - +673 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - scoreboard loop, worst slack at SS
      - +208 ps
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - SLVT share
      - 2.65% of cells
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - placed cells, registers
      - 45,217, 9,649 and 26 spare flops
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
    * - router violations, DRC violations
      - 0, 0 beyond the rules that the stock blocks break
-     - Sign-off run 5
+     - Sign-off run 5, 80c3ce0
 
 Timing
 ------
@@ -867,7 +867,7 @@ At 1.0 GHz the clock is set by logic depth: the first stage of the lanes, fed fr
 the activation broadcast, and the FP32 adders of the reducer and the row accumulator. Wires add little to
 these paths, and the SRAM, port and crossing paths keep far more slack. The figures below are the worst path
 of each kind on the released layout, with setup at SS and hold at FF in functional mode, timed with sign-off's
-parasitics, derates and clocks (``make path-report`` on the layout of Sign-off run 5, Worst paths by kind).
+parasitics, derates and clocks (``make path-report`` on the layout of Sign-off run 5, 80c3ce0, Worst paths by kind).
 The report lists every kind with its start and end points in ``build/paths/paths.txt``.
 
 .. list-table::

@@ -111,8 +111,9 @@ iteration, all with free tracks.
      - n/a
      - n/a
    * - `Hand-off views that read back <r12_handoff_views.rst>`_
-     - layout of ca83daf
-     - views, stand-alone SDC and models against sign-off, passed
+     - layout of ca83daf, then of 80c3ce0
+     - views, stand-alone SDC and models against sign-off; the models failed 8 rows on the second layout
+       until their early arcs were bounded (1533a7e)
      - +42.7 ps (hand-off SDC)
      - 0
      - +9.1 ps
@@ -120,7 +121,7 @@ iteration, all with free tracks.
      - n/a
      - n/a
    * - `Worst paths by kind <r13_worst_paths.rst>`_
-     - layout of ca83daf
+     - layout of ca83daf, then of 80c3ce0
      - timing report on the signed-off layout
      - +42.7 ps
      - 0
