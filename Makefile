@@ -16,6 +16,7 @@ include model/murphi/model.mk
 include scripts/own_checks.mk
 include scripts/reports.mk
 include scripts/proofs.mk
+include eco/eco.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 
