@@ -164,3 +164,121 @@ The review also recomputed and confirmed the tag, slot and address widths, the e
 reduction tree for every S from 1 to 16, the tile rates of 64 and 86 cycles, the macro and cell area with the
 219 x 146 um core at 56%, the pin counts per edge, the SRAM read, port and scoreboard timing budgets, the IR
 and SLVT budgets, and the layer split.
+
+Review of release 1.1 fixes
+===========================
+
+Release 1.1 carries three fixes to the frozen 1.0 RTL, as patches that the ECO applies to a copy of it. They
+answer faults F1 to F3, which a review of the 1.0 ports and registers showed with the cases below. Each fix
+was worked through the patched RTL by reading, cycle by cycle where the timing decides the outcome, against
+the interface specification and the plan. No simulation, synthesis or sign-off run was made for this review,
+so the gate counts and the throughput cost are estimates. All three fixes are accepted as written. None of
+the open points needs a change to the RTL, but each fix still lacks its testbench case, and F1 and F3
+change outcomes that the interface specification has to restate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 17 18 27 17
+
+   * - ID
+     - Fault in 1.0
+     - Change and cost
+     - Cases worked
+     - Result
+     - Open points
+   * - F1
+     - An error raised during an APB reset is reported after it. The first event's request is acknowledged
+       without its bit after the release, but a second event of the same kind waits in ``err_pending`` and
+       raises a new request once the APB side has re-armed. With ``presetn`` low for 100 ``pclk`` cycles
+       while two copies of a stale tile are dropped, ERROR reads 0x4 about six ``pclk`` cycles after the
+       release. A two-cycle APB reset over an acknowledge with a pending event does the same.
+     - The APB reset level is brought into ``clk`` through ``naxos_sync`` (``c_prst``). While ``c_prst``
+       is 1, ``err_pending`` is cleared and takes no new event. An event that finds its handshake idle
+       still raises a request, which the disarmed APB side acknowledges without setting the bit. Adds 2
+       flops on ``clk`` and about 4 two-input gates.
+     - ``presetn`` alone, ``rst_n`` alone and both, landing while the request rises, while the
+       acknowledge is up, while the request falls and while the acknowledge falls, each with and without
+       a pending event. ``c_prst`` and ``c_err_ack`` resolving one ``clk`` cycle apart in either order.
+       Both cases of F1.
+     - Fixed. The reset clears ``err_ack`` one ``pclk`` cycle after ``prst`` rises, so ``c_prst`` is up
+       about 10 ns before ``c_err_ack`` can fall. A pending event is then cleared, or, when the
+       acknowledge had fallen before the reset, turned into a request before the first ``pclk`` edge after
+       ``presetn`` rises, which discards it. No false error bit arises, and a core reset alone behaves as
+       in 1.0. One outcome changed. An event that meets a request of its kind still up from the reset is
+       now discarded until ``c_prst`` falls, which is up to two ``pclk`` cycles and two ``clk`` cycles
+       after ``presetn`` rises (three of each when both synchronizers take their extra cycle). In 1.0 it
+       was held and reported. An event that finds its handshake idle keeps the 1.0 window of one ``pclk``
+       period.
+     - The interface specification (sections Resets and Requests that meet) still promises to report an event
+       more than one ``pclk`` period after ``presetn`` rises, and must give the new window. The crossing
+       check has not yet run on the new synchronizer from ``u_apb_rst.sync_n``. The spare flops of the APB
+       cluster are ``pclk`` leaves, so both new flops must come from one ``clk`` cluster to keep the two
+       stages adjacent. No test yet covers two events of one kind during a long APB reset, a short reset over
+       a pending event, or a second event inside the new window.
+   * - F2
+     - With both banks full, the younger bank can start while the older bank's group is already inside the
+       window. The banks are asked about in turn on a six-cycle round, and the younger bank's answer is
+       taken although head has advanced since the older bank's last answer. With two differing copies of
+       tile (19,0) parked in both banks (S = 1, G = 21) and group 3 retiring 1 to 5 cycles late, three of
+       six timings return rows 304 to 319 from the younger copy.
+     - The flop ``older_waits`` records that the query of the cycle before was of the older bank, that it
+       waited at that head, and that no ``retire`` moved head at the end of that cycle. While both banks
+       are full and the read side is idle, a query of the younger bank without ``older_waits`` is taken as
+       a wait, neither stale nor repeat, which hands the turn back to the older bank. The reducer's
+       ``retire`` is wired to the sequencer. Adds 1 flop on ``clk`` and about 10 two-input gates.
+     - The older bank inside, outside, stale and repeat, against the younger bank in the same four states.
+       Head advancing in each cycle from the older bank's query that hands over the turn to the younger
+       bank's decision. One bank being read while the other is full, with the decision at the last read.
+       The fill cycle of the second bank, in which ``bank_order`` still names the older bank of the
+       previous pair. The parked copies. LANES = 4 and LANES = 3.
+     - Fixed. A query of the younger bank in cycle t counts only after a query of the older bank in cycle
+       t-1, which the round always provides, so the younger bank starts only if the older bank's group is
+       outside the window at the head of cycle t, the head that the younger bank's decision reads. Two copies
+       of one tile therefore start in fill order. A held younger tile that is stale or repeated is dropped
+       once the older tile has been started or dropped, so its error bit can come up to about 64 cycles
+       later, still before DONE. In the fill cycle with the old ``bank_order`` the older bank's own answer is
+       taken as a wait, which costs at most one round and breaks no order. With LANES = 3 the decision point
+       is count 81 while the group stream runs, but both banks are then full only with the read side busy, so
+       the hold acts as with four lanes. The younger bank is held where 1.0 would start it in two cases, a
+       retirement in the cycle of the older bank's last query (one round of six cycles) and the older bank
+       coming inside during the round (the older tile starts about three cycles later than the younger would
+       have). Either needs both banks full with the read side idle, and each retirement costs at most one
+       round, so the younger bank cannot be held for ever and a 32-group workload loses at most about 190
+       cycles, or 0.6 points of ``throughput_pct``.
+     - The workload run must be repeated on the patched RTL for the throughput figure. The plan (section
+       Window and sequencer) and the interface specification (row Both banks are full) should say that the
+       older bank is passed over only when its group is outside the window at the head that the younger
+       bank's decision reads, and the plan's statement that the sequencer keeps no other copy of head no
+       longer holds. ``older_waits`` has no reset, unlike the other control flops of the sequencer. It is
+       defined after two cycles of reset and read only with both banks full, so this is harmless. No test
+       yet sweeps the parked copies over the retirement timing.
+   * - F3
+     - A job that runs across an APB reset is not reported ABORTED when a core reset then ends it. The APB
+       reset clears ``job_requested`` and ``job_running``, and the abort test reads only those. With S = 16
+       and G = 32, ``presetn`` low for 4 ``pclk`` cycles after 8 tiles and then ``rst_n`` low for 60
+       cycles, STATUS ends at READY with ABORTED, DONE and BUSY all 0.
+     - The ``pclk`` flop ``job_unowned`` is set while ``p_job_busy`` is 1 and neither ``job_requested``
+       nor ``job_running`` is, and cleared once the core has been seen idle in two successive cycles, the
+       rule that also ends ``job_running``. It is added to the abort test. Adds 1 flop on ``pclk`` and
+       about 4 two-input gates.
+     - START, acknowledge, busy and end of a normal job, back-to-back jobs and a rejected START. An APB
+       reset while the start request rises, while the acknowledge is up, while the request falls, while
+       the acknowledge falls, and after the core has gone idle but before the APB side has seen it. A core
+       reset alone at the same points, both resets overlapping, and ``rst_n`` falling at several times
+       after ``presetn`` rises. ``p_job_busy``, ``p_start_ack``, ``p_core_accepting`` and
+       ``p_core_rst_flag`` crossing one ``pclk`` cycle apart.
+     - Fixed for a core reset that the APB side sees after ``job_unowned`` is set. In a normal job the flop
+       stays 0, because ``job_requested`` hands over to ``job_running`` at one edge and ``job_running``
+       ends only after busy has been low for two cycles. It can rise for one or two cycles when
+       ``p_job_busy`` falls a cycle after ``p_core_rst_flag`` arrives, or when a START is accepted while
+       the busy bit of a finished unowned job still reads 1. ABORTED then follows from ``job_requested``
+       or ``job_running``, or is already set, so no false ABORTED or DONE arises. Two outcomes changed. A
+       core reset whose ``rst_n`` falls before ``presetn`` rises, or up to about one ``pclk`` period after
+       it (the core must drop ``job_busy`` before the first ``pclk`` edge after ``presetn`` rises), still
+       leaves ABORTED at 0. A core reset within about two ``pclk`` cycles after an unowned job ends can
+       set ABORTED although every result was delivered, as the existing rule for a reset just after a
+       job's last result beat allows.
+     - The interface specification (sections Resets and Requests that meet) gives no outcome for a core
+       reset during or just after an APB reset with a job running, and should state both outcomes above.
+       No test yet covers an APB reset in mid-job followed by a core reset and a read of STATUS, or the
+       same with the two resets overlapping.

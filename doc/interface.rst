@@ -534,14 +534,18 @@ Resets
 ======
 
 A core reset (``rst_n`` low for at least two ``clk`` cycles, with ``clk`` running) ends the job, empties all
-buffers and discards all beats that the core has taken. It leaves CFG and ERROR as they are. If a job was
-requested or running, STATUS.ABORTED is set and the job produces no further result beats. DONE keeps its
+buffers and discards all beats that the core has taken. It leaves CFG and ERROR as they are. If a job was in
+flight, STATUS.ABORTED is set and the job produces no further result beats. A job is in flight from the
+accepted START until the APB side has seen it end, and also while the core is busy with a job that an APB
+reset has taken off the APB side's books. DONE keeps its
 value. STATUS.CORE_RESET shows the reset handshake, and READY returns once it has finished. A core reset
 shorter than a ``pclk`` period is seen in the same way, because the core holds its reset flag until the APB
 side has acknowledged it.
 
 A START that the APB side accepts just before it sees a core reset is reported ABORTED, and that job never
-runs. A job is reported ABORTED only if a core reset arrives before the APB side has seen the job end.
+runs. A job is reported ABORTED only if a core reset arrives before the APB side has seen the job end. An APB
+reset clears ABORTED, so a core reset whose ``rst_n`` falls while ``presetn`` is low, or up to about one
+``pclk`` period after it rises, leaves ABORTED at 0.
 
 A core reset also ends the error reports of the core. An error whose event comes less than one ``pclk``
 period before ``rst_n`` falls may be lost, because the reset can take its request down before the APB side
@@ -550,10 +554,12 @@ handshake of their kind are discarded.
 
 An APB reset (``presetn`` low for at least two ``pclk`` cycles, with ``pclk`` running) clears CFG, ERROR,
 DONE and ABORTED and the APB side of the handshakes. A running job is not affected and delivers all its
-results. Its end is seen as BUSY falling and READY rising, and DONE stays 0. An error that the core reports
-across the APB reset is discarded. That holds for every event before ``presetn`` rises, and may hold for an
-event up to one ``pclk`` period after it, depending on the phase of ``pclk``. Every later event is reported
-within the bound of the table above. If the APB reset meets a START that the core has not yet acknowledged, the
+results. Its end is seen as BUSY falling and READY rising, and DONE stays 0, but a core reset that ends it
+sets ABORTED. Every error whose event comes before ``presetn`` rises is discarded, however many events of one
+kind the reset covers. The core sees the APB reset through a two-flop synchronizer and drops its waiting
+events while it does, so an event may also be discarded up to three ``pclk`` periods and three ``clk`` cycles
+after ``presetn`` rises, depending on the phases of both clocks. Every later event is reported within the
+bound of the table above. If the APB reset meets a START that the core has not yet acknowledged, the
 job either runs, which is seen only as BUSY, or does not start at all. STATUS.READY is valid from the first
 cycle after an APB reset, because the levels that come from the core are synchronized by flops without reset.
 
@@ -576,8 +582,9 @@ The table lists the cases in which two requests meet on one address or resource,
      - Both proceed. A bank belongs to the sequencer while it is full and to ingress otherwise, so the two
        do not meet on one bank.
    * - Both banks are full.
-     - The bank filled first is served first, unless its group is outside the window. The other bank is then
-       served.
+     - The bank filled first is served first, unless its group is outside the window at the value of head
+       on which the decision for the other bank rests. The other bank is then served. The bank filled later
+       waits one round of six cycles for each retirement that comes while the first one waits.
    * - A partial write and a reducer read meet on a merge macro.
      - The write wins and the read waits one cycle. Results are unchanged.
    * - A group retires while a tile of the group 16 above it waits in a bank.
@@ -625,10 +632,45 @@ The table lists the cases in which two requests meet on one address or resource,
        bit is set, and a bit that you clear after the reset is not set again by that error.
    * - An APB reset while an error's acknowledge is up.
      - The error is discarded. ERROR reads 0 from the first cycle after the reset, and no other bit is set.
+   * - Two or more errors of one kind during an APB reset.
+     - All are discarded. ERROR reads 0 after the reset and stays 0.
    * - A new error in the first cycles after an APB reset.
-     - Discarded if its event is less than one ``pclk`` period after ``presetn`` rises, else reported.
+     - Discarded if its event is up to three ``pclk`` periods and three ``clk`` cycles after ``presetn``
+       rises, and reported if it is later. Within that window the outcome depends on the phases of the
+       clocks.
+   * - A core reset after an APB reset in the middle of a job.
+     - The job is reported ABORTED, unless ``rst_n`` falls before ``presetn`` rises or up to about one
+       ``pclk`` period after it.
    * - A CFG write during a job.
      - Applies to the next START only.
    * - A beat presented across a core reset.
      - The sender withdraws it and resumes after the next START at a tile or vector boundary. Beats taken
        at the first three edges of the reset are discarded.
+
+Changes from release 1.0
+========================
+
+Release 1.1 corrects three outcomes of release 1.0. Each is now as the sections above describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - Two or more errors of one kind during an APB reset, or a short APB reset over an acknowledge with a
+       second event waiting.
+     - The waiting event was reported a few ``pclk`` cycles after the reset, so ERROR read 0 and then the
+       bit of that kind.
+     - Every error whose event comes before ``presetn`` rises is discarded. The window after the release in
+       which an event may be discarded grows from one ``pclk`` period to three ``pclk`` periods and three
+       ``clk`` cycles.
+   * - Both banks full, with the group of the bank filled first entering the window while it waits.
+     - The bank filled later could start although the first one's group was inside the window, and its copy
+       of a tile was then used.
+     - The bank filled first is served first, judged at the value of head on which the decision rests.
+   * - An APB reset in the middle of a job, then a core reset that ends it.
+     - STATUS read READY with ABORTED, DONE and BUSY all 0.
+     - ABORTED is set.
+

@@ -232,6 +232,14 @@ A row group owns slot g mod 16 of the merge buffer from the time it enters the w
 head pointer names the oldest group that has not retired, and the window covers groups head to head+15.
 
 When both banks are full, the sequencer serves the one filled first, unless that one is waiting on the window.
+It asks the scoreboard about the older bank until an answer says that it waits, and then asks about the younger
+bank once. The younger bank may start only if the older bank was asked about in the cycle before, its answer
+was a wait and head did not advance in that cycle, so that both answers rest on one value of head. Otherwise
+the younger bank's answer is taken as a wait, which hands the turn back to the older bank. A flop
+(``older_waits``) holds that condition. While a bank is being read this rule does not apply, because the bank
+read is the one served. Release 1.0 lacked the rule and could start the younger bank while the older one's group
+had just entered the window.
+
 Before a tile starts it tests the tag against head and the admitted bitmap (16 slots by 16 slices) in this
 order:
 
@@ -244,7 +252,8 @@ order:
 A dropped tile frees its bank and lowers the ingress count by one. The admitted bit is read combinationally
 from the scoreboard's registers, and the sequencer registers it together with head of the same cycle, so the
 pair always comes from one scoreboard cycle. It decides on that pair 2 to 3 cycles before the tile's first
-bank read, and keeps no other copy of head. Every decision discards the pair, and the next decision waits for
+bank read, and keeps no other copy of head than the older bank's wait in ``older_waits``, which is cleared by
+any retirement. Every decision discards the pair, and the next decision waits for
 a fresh one. Retirement clears the slot's admitted and landed bits at the edge at which head advances.
 
 The pair can only be out of date in a safe direction. An admitted bit is set by a start, which forces a fresh
@@ -391,9 +400,11 @@ gives the resulting behaviour at the pins and registers, and the reset pulse tha
        reset handshake has finished.
    * - APB alone (``presetn``)
      - CFG, ERROR, STATUS.DONE and STATUS.ABORTED, the APB side of the handshakes. An error event whose
-       request is pending is discarded.
+       request is pending, and every event that the core sees while the synchronized APB reset is up, is
+       discarded.
      - A running job, which finishes and delivers its results. STATUS.BUSY follows the core's busy level, and
-       DONE is not set at the end of that job.
+       DONE is not set at the end of that job. The APB side marks that job as unowned, and a core reset that
+       ends it is reported ABORTED.
    * - both
      - Everything.
      - Nothing.
@@ -435,6 +446,10 @@ Clock-domain crossings
      - clk to pclk
      - A four-phase pair ``err_req[k]`` and ``err_ack[k]`` for each kind. Events during a handshake are held
        for a second one.
+   * - APB reset level
+     - pclk to clk
+     - ``u_apb_rst.sync_n`` through ``naxos_sync`` (``u_reset_to_core``). While it is up the core drops its
+       pending error events.
 
 The synchronizers of the crossings have no reset. After a reset of one domain its logic thus sees the true
 levels of the other domain from the first cycle, and no reset value can pose as a request or a withdrawn
@@ -448,6 +463,11 @@ executed twice or executed and reported aborted. The APB side can still accept a
 been reset and before the flag has crossed. The flag then aborts it, and the core, which is not armed, never
 runs it.
 
+An APB reset clears ``job_requested`` and ``job_running``. A job that the core still runs is then marked by
+``job_unowned``, set while the core is busy and the APB side neither requested nor runs a job, and cleared once
+the core has been idle for two successive cycles. The abort condition reads it beside the other two, so a core
+reset that ends such a job sets ABORTED, which release 1.0 missed.
+
 The APB side ends a job (sets DONE) only when it has seen the core idle in two successive cycles. A core reset
 clears ``start_ack`` and ``job_busy`` and sets the flag at one edge, and the three levels can cross one
 ``pclk`` cycle apart. The second cycle lets the flag arrive, so the job is reported ABORTED and not DONE. DONE
@@ -457,7 +477,10 @@ The APB side sets an error bit when it sees a request high and its acknowledge l
 for that kind. It raises the acknowledge in all cases, and it is armed from the first cycle in which it sees
 the request low. After an APB reset no kind is armed, so a request that was up across the reset is
 acknowledged without setting the bit. After a core reset all error requests are 0. Neither reset alone can
-therefore create a false error. An event that arrives while the request of its kind is up, or while the
+therefore create a false error. The core also sees the APB reset, through its own synchronizer, and clears its
+pending bits and ignores new pending events while it does. Without that, which was the case in release 1.0, an
+event held in a pending bit during an APB reset raised a second request after the APB side had re-armed, and
+an error from before the reset was reported after it. An event that arrives while the request of its kind is up, or while the
 acknowledge is still high, is held in a pending bit and raises a second request once the handshake has
 finished. Events that meet in the pending bit merge. A new event at the edge of an ERROR write that clears
 its bit wins, so the bit stays set.
