@@ -17,22 +17,26 @@ include scripts/own_checks.mk
 include scripts/reports.mk
 include scripts/proofs.mk
 include eco/eco.mk
+include eco/model.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks"
+	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks, for 1.0"
+	@echo "                 and for 1.1, the ECO on the 1.0 layout"
+	@echo "make eco-signoff apply the 1.1 ECO to the routed 1.0 layout and sign it off"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), each read back"
 	@echo "make views-check hand-off constraints and timing models against sign-off"
 	@echo "make path-report worst paths of each kind, with sign-off's parasitics"
 	@echo "make eco         timing ECO round on the routed database"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make eco-model   the 1.1 scoreboard pipeline model with the bank order rule (outside CI)"
 	@echo "make mutant-proofs  proofs of the mutants that no test kills (outside CI)"
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
-ci: check-tools model-selftest function place equiv-placed early check-floorplan
+ci: check-tools model-selftest function eco-function place equiv-placed early check-floorplan
 	@echo "ci: every step passed"
 
 # Reference model against its hand-derived cases
@@ -57,7 +61,7 @@ early: place
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check path-report
+	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check path-report eco-signoff
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff-run.log

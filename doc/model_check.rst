@@ -446,3 +446,125 @@ because the threads reach the error in a different order. The time of
 ``tile_protocol_errors`` depends on the load and has been 146 s. Most of the
 time of ``scoreboard_pipe`` goes to the deadlock check, and the state search
 alone takes about 15 s.
+
+Bank order in release 1.1
+-------------------------
+
+With both banks full, the bank filled first must be served first unless its
+group is outside the window. Release 1.1 enforces this with the flop
+``older_waits`` and the hold ``younger_held`` in ``naxos_tile_seq``. The
+release 1.0 model stays as it is. The 1.1 model is the patch
+``eco/model/scoreboard_order.patch``, which you apply and check on a copy
+from the top of the checkout::
+
+   make -f model/murphi/model.mk -f eco/model.mk eco-model
+
+The copy and every product go to ``build/eco/model/``, or to
+``ECO_MODEL_BUILD`` if you set it. The target stops on the first failure, as
+``make model`` does.
+
+The rule is checked at every start. If the other bank is full, not yet
+decided on, and was filled first, its group must be at head+WINDOW or above.
+Head is the value that was taken with the starting tile's pair, one cycle
+before the decision, which is the head that the decision rests on. A stale
+tile in the older bank therefore has to be dropped before the younger bank
+starts. The older bank is the one that ``bank_order`` names, except in the
+cycle in which the starting bank becomes full. ``bank_order`` takes a fill
+only at the end of its cycle, so the other bank is the older one then.
+
+The switch ``HOLD_YOUNGER`` adds the 1.1 hold as the RTL has it.
+``older_waits`` is registered from the query of the cycle before. It is set
+when that query was of the bank that ``bank_order`` names, its group was at
+head+WINDOW or above, and ``retire`` was low. While both banks are full and
+no tile is read, the answer for the other bank is taken as a wait unless
+``older_waits`` is set. The model clears ``older_waits`` after a decision,
+where the RTL takes it from a stale query. The value is not used, because in
+the next cycle the read side is busy after a start and the dropped bank is
+empty after a drop.
+
+The patch also corrects the model. The ``decided`` bit of a bank was cleared
+in the cycle in which the bank became full, which undid a decision made in
+that same cycle. The bit is now cleared only at the first beat. The 1.0 model
+with this correction and without the order check still passes, with 908,295
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Switches
+     - Expected result
+   * - ``scoreboard_order``
+     - ``HOLD_YOUNGER``
+     - Pass, with a fourth cover point reached: a younger bank that starts
+       while the older bank waits on the window
+   * - ``scoreboard_order_1_0``
+     - None
+     - Younger bank started while the older bank is inside the window
+
+The 1.0 run stops at the shortest counterexample. Cycles are counted from the
+first clock of the run.
+
+#. Tile (0,0) fills bank 0 and starts in cycle 3. Tile (0,1) fills bank 1
+   and starts in cycle 6, when tile (2,0) enters bank 0.
+#. Bank 0 is full with (2,0) in cycle 9, and (1,0) enters bank 1. Group 0
+   is complete when (0,1) lands in cycle 11.
+#. Bank 1 is full in cycle 13. The pair of cycle 12 says that bank 0 waits
+   at head 0, so the turn passes to bank 1.
+#. Group 0 retires in cycle 14, and head is 1 from cycle 15. The pair of
+   bank 0 taken in cycle 13 is ignored in cycle 14, because bank 1 is the
+   candidate.
+#. The pair of bank 1 is taken at head 1 in cycle 15, and bank 1 starts
+   (1,0) in cycle 16. Group 2 in bank 0 has been inside the window since
+   head became 1.
+
+With the hold, ``older_waits`` is low in cycle 15 because group 0 retired in
+cycle 14. The answer for bank 1 is taken as a wait, and the turn goes back to
+bank 0.
+
+The two banks hold different tiles in this counterexample, so the results do
+not change and the ports do not show the order. A wrong result needs two
+copies of one tile. The testbench case is therefore two differing copies of
+one tile parked beyond the window in both banks, with the retirement that
+brings their group inside swept in single cycles. Every result row must come
+from the copy filled first. The 1.0 testbench has the parked copies at one
+timing only, in the last job of ``+test=errors``.
+
+The following was also seen:
+
+* The hold without the ``retire`` term fails with the same error.
+* The hold also passes when the rule is checked at every decision, drops
+  included.
+* The hold fails when the older bank is judged at the head of the decision
+  cycle. The younger bank can start in the cycle after the retirement that
+  brings the older group inside, because its pair is one cycle old. Two
+  copies of one tile still start in fill order. A younger start needs the
+  older bank to wait at the head of the younger pair, and a copy of the same
+  tile waits at that head too.
+* With ``HOLD_YOUNGER`` set, ``HEAD_COPY``, ``KEEP_PAIR``, ``LATE_ADMIT`` and
+  ``SHORT_FILL`` each still fail with their own error.
+
+The model size and what it leaves out are as for the 1.0 model. At 3 groups
+the older bank can wait only with group 2, so the rule meets one window edge,
+the retirement of group 0. The figures below come from the ``eco-model``
+target with Rumur 2025.02.02, on four threads for the passing run and one for
+the failing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time (s)
+   * - ``scoreboard_order``
+     - Pass, all four cover points reached
+     - 971,259
+     - 133
+   * - ``scoreboard_order_1_0``
+     - Younger bank started while the older bank is inside the window, as
+       expected
+     - 85,982
+     - 4
+
+The time of ``scoreboard_order`` depends on the load and has been 118 s.
