@@ -34,35 +34,38 @@
    output logic [3:0]             query_slot,
    output logic [3:0]             query_slice,
    input  logic                   query_admitted,
-@@ -76,6 +77,9 @@
+@@ -76,6 +77,10 @@
    logic       snap_repeat;
    logic       snap_wait;
    logic [8:0] head_distance;
 +  logic       query_wait;
++  logic       retire_seen;
 +  logic       older_waits;
 +  logic       younger_held;
  
    // Read side
    logic       read_busy;
-@@ -221,6 +225,17 @@
+@@ -221,6 +226,19 @@
    // Both the admitted bit and head come from one scoreboard cycle, so a slot that retires and passes to the next
    // group can never look free to a tile of the retired group.
    assign head_distance = {1'b0, query_group} - {1'b0, head};
 +  assign query_wait = ~head_distance[8] & (head_distance[7:4] != 4'd0);
 +
 +  // Hold the younger bank while the older one may be inside the window
-+  // With both banks full and neither read, the older bank is asked about in the cycle before the younger one. Its
-+  // answer counts only if it waits and head does not advance in that cycle. Otherwise the younger answer is taken as
-+  // a wait, which hands the turn back to the older bank.
++  // With both banks full and neither read, the older bank is asked about in the cycle before the younger one, so
++  // its answer is in the snapshot while the younger one is asked about. That answer counts only if it waits and
++  // head did not advance in the cycle in which it was taken. Otherwise the younger answer is taken as a wait, which
++  // hands the turn back to the older bank.
 +  always_ff @(posedge clk) begin
-+    older_waits <= (query_bank == bank_order) & query_wait & ~retire;
++    retire_seen <= retire;
 +  end
 +
++  assign older_waits = (snap_bank == bank_order) & snap_wait & ~retire_seen;
 +  assign younger_held = full_view[0] & full_view[1] & ~read_busy & (query_bank != bank_order) & ~older_waits;
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -242,9 +257,9 @@
+@@ -242,9 +260,9 @@
        query_fresh <= ~decision;
        snap_bank   <= query_bank;
        snap_valid  <= query_fresh & ~decision & (query_bank == candidate);
