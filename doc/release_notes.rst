@@ -3,8 +3,7 @@ Naxos-GEMV release 1.0
 =========================
 
 Release 1.0 is the first hand-off of Naxos-GEMV, the split-K matrix-vector engine with four lanes, hardened
-flat on ASAP7 at 1.0 GHz at SS in a die of 225.72 x 151.20 um (34,129 um2). It is built from commit 5f4bd0d
-(tag ``naxos-gemv-1.0``). Every figure below comes from that commit's release run (run record Release run),
+flat on ASAP7 at 1.0 GHz at SS in a die of 225.72 x 151.20 um (34,129 um2). It is built from commit 5f4bd0d. Every figure below comes from that commit's release run (run record Release run),
 and the integration notes tell you how to place and connect the block.
 
 Sign-off
@@ -88,11 +87,11 @@ Known weaknesses
 Rebuilding the release
 ======================
 
-You check out the tag, point ``build/`` at an empty folder and run the sign-off with the release bars:
+You check out the release commit, point ``build/`` at an empty folder and run the sign-off with the release bars:
 
 ::
 
-   git checkout naxos-gemv-1.0
+   git checkout 5f4bd0d
    mkdir -p /var/cache/naxos_build && ln -s /var/cache/naxos_build build
    make signoff SIGNOFF_ARGS=--release
 

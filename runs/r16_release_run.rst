@@ -1,7 +1,7 @@
 Release run
 ===========
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of 5f4bd0d (tag ``naxos-gemv-1.0``), with empty
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of 5f4bd0d, with empty
 build and home folders and eight jobs, in 50 minutes. It synthesized the RTL, ran the layout to GDS in about
 two minutes (floorplan 10 s, placement 32 s, clock tree 25 s, routing 40 s, final 25 s), and signed it off with
 the release bars, under which nothing may stand open:
