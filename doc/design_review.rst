@@ -282,3 +282,14 @@ change outcomes that the interface specification has to restate.
        reset during or just after an APB reset with a job running, and should state both outcomes above.
        No test yet covers an APB reset in mid-job followed by a core reset and a read of STATUS, or the
        same with the two resets overlapping.
+
+The F2 fix was revised after this review for timing, so that no subtractor output feeds a new flop.
+``older_waits`` is now formed in the cycle of use from ``snap_bank``, ``snap_wait`` and the new flop
+``retire_seen``, which holds ``retire`` of the cycle before. Worked cycle by cycle, the two forms differ only
+in the cycle after ``bank_order`` changes. The younger bank is never queried with the read side idle in that
+cycle, so the hold does not act on the difference, and the decisions, the order rule, deadlock freedom and
+the throughput cost are as reviewed above. The missing reset noted above now concerns ``retire_seen``. It is
+still harmless, because ``snap_wait`` is reset and masks it. The 1.1 scoreboard pipeline model with the
+revised hold passes with 1,045,449 states in 137 s and still fails on the 1.0 logic, and a copy that also
+computes the first form found both equal wherever the hold can act. The plan (section Window and sequencer)
+still calls ``older_waits`` a flop.

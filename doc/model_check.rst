@@ -451,11 +451,11 @@ Bank order in release 1.1
 -------------------------
 
 With both banks full, the bank filled first must be served first unless its
-group is outside the window. Release 1.1 enforces this with the flop
-``older_waits`` and the hold ``younger_held`` in ``naxos_tile_seq``. The
-release 1.0 model stays as it is. The 1.1 model is the patch
-``eco/model/scoreboard_order.patch``, which you apply and check on a copy
-from the top of the checkout::
+group is outside the window. Release 1.1 enforces this with the hold
+``younger_held`` in ``naxos_tile_seq``, which reads the older bank's wait from
+the snapshot registers. The release 1.0 model stays as it is. The 1.1 model is
+the patch ``eco/model/scoreboard_order.patch``, which you apply and check on a
+copy from the top of the checkout::
 
    make -f model/murphi/model.mk -f eco/model.mk eco-model
 
@@ -472,15 +472,24 @@ starts. The older bank is the one that ``bank_order`` names, except in the
 cycle in which the starting bank becomes full. ``bank_order`` takes a fill
 only at the end of its cycle, so the other bank is the older one then.
 
-The switch ``HOLD_YOUNGER`` adds the 1.1 hold as the RTL has it.
-``older_waits`` is registered from the query of the cycle before. It is set
-when that query was of the bank that ``bank_order`` names, its group was at
-head+WINDOW or above, and ``retire`` was low. While both banks are full and
-no tile is read, the answer for the other bank is taken as a wait unless
-``older_waits`` is set. The model clears ``older_waits`` after a decision,
-where the RTL takes it from a stale query. The value is not used, because in
-the next cycle the read side is busy after a start and the dropped bank is
-empty after a drop.
+The switch ``HOLD_YOUNGER`` adds the 1.1 hold as the RTL has it. In each
+cycle ``older_waits`` is formed from ``snap_bank`` and ``snap_wait``, which
+hold the query of the cycle before, and from ``retire_seen``, which holds
+``retire`` of the cycle before. It is set when ``snap_bank`` equals the
+present ``bank_order``, ``snap_wait`` is set and ``retire_seen`` is low.
+While both banks are full and no tile is read, the answer for the other bank
+is taken as a wait unless ``older_waits`` is set. The forced wait is
+registered in ``snap_wait`` like any other.
+
+The hold reads ``snap_bank`` and ``snap_wait`` whether or not the pair is
+valid. It must, because the older bank is queried in the cycle in which the
+candidate turns to the younger bank, so ``snap_valid`` is low in the next
+cycle, when the younger bank is queried. The RTL registers both in every
+cycle. The model registers them whenever the query is fresh and leaves them
+undefined after a stale query, which is in the second cycle after a decision.
+The hold cannot act in that cycle, because the read side is busy after a
+start and the dropped bank is empty after a drop. Rumur reports a read of an
+undefined value as an error, so the passing run also confirms this.
 
 The patch also corrects the model. The ``decided`` bit of a bank was cleared
 in the cycle in which the bank became full, which undid a decision made in
@@ -518,9 +527,10 @@ first clock of the run.
    (1,0) in cycle 16. Group 2 in bank 0 has been inside the window since
    head became 1.
 
-With the hold, ``older_waits`` is low in cycle 15 because group 0 retired in
-cycle 14. The answer for bank 1 is taken as a wait, and the turn goes back to
-bank 0.
+With the hold, ``older_waits`` is low in cycle 15. The snapshot holds the
+wait of bank 0 from the query of cycle 14, but ``retire_seen`` shows that
+group 0 retired in that cycle. The answer for bank 1 is taken as a wait, and
+the turn goes back to bank 0.
 
 The two banks hold different tiles in this counterexample, so the results do
 not change and the ports do not show the order. A wrong result needs two
@@ -530,9 +540,11 @@ brings their group inside swept in single cycles. Every result row must come
 from the copy filled first. The 1.0 testbench has the parked copies at one
 timing only, in the last job of ``+test=errors``.
 
-The following was also seen:
+The following was also seen with the hold in its present form:
 
-* The hold without the ``retire`` term fails with the same error.
+* The hold without ``retire_seen`` fails with the same error.
+* With ``snap_valid`` added to ``older_waits``, the younger bank never
+  starts ahead of the older bank, and the fourth cover point is not reached.
 * The hold also passes when the rule is checked at every decision, drops
   included.
 * The hold fails when the older bank is judged at the head of the decision
@@ -543,6 +555,18 @@ The following was also seen:
   tile waits at that head too.
 * With ``HOLD_YOUNGER`` set, ``HEAD_COPY``, ``KEEP_PAIR``, ``LATE_ADMIT`` and
   ``SHORT_FILL`` each still fail with their own error.
+* A copy of the model that also computes the first form of the hold, a flop
+  registered from the query, head and ``retire`` of the cycle before, gives
+  the same ``older_waits`` in every cycle in which the hold can act. The two
+  forms differ only in the cycle after ``bank_order`` changes. The bank that
+  has just become full was not full when the candidate of the cycle before
+  was picked, so that candidate was the older bank, or a read of the older
+  bank was going on and keeps the read side busy. The younger bank is
+  therefore not queried with the read side idle in that cycle.
+
+The model has no reset. In the RTL ``retire_seen`` has no reset, but
+``snap_wait`` has, so ``older_waits`` is low after a reset. The hold cannot
+act then either, because no bank is full until a tile has been written.
 
 The model size and what it leaves out are as for the 1.0 model. At 3 groups
 the older bank can wait only with group 2, so the rule meets one window edge,
@@ -559,12 +583,14 @@ the failing run.
      - Time (s)
    * - ``scoreboard_order``
      - Pass, all four cover points reached
-     - 971,259
-     - 133
+     - 1,045,449
+     - 137
    * - ``scoreboard_order_1_0``
      - Younger bank started while the older bank is inside the window, as
        expected
      - 85,982
-     - 4
+     - 3
 
-The time of ``scoreboard_order`` depends on the load and has been 118 s.
+The passing run has more states than with the first form of the hold
+(971,259), because the model now keeps the snapshot registers while the pair
+is not valid and carries ``retire_seen``. Its time depends on the load.

@@ -235,8 +235,9 @@ When both banks are full, the sequencer serves the one filled first, unless that
 It asks the scoreboard about the older bank until an answer says that it waits, and then asks about the younger
 bank once. The younger bank may start only if the older bank was asked about in the cycle before, its answer
 was a wait and head did not advance in that cycle, so that both answers rest on one value of head. Otherwise
-the younger bank's answer is taken as a wait, which hands the turn back to the older bank. A flop
-(``older_waits``) holds that condition. While a bank is being read this rule does not apply, because the bank
+the younger bank's answer is taken as a wait, which hands the turn back to the older bank. The older bank's
+answer is still in the snapshot registers while the younger bank is asked about, so the condition
+(``older_waits``) is read from them and from ``retire_seen``, the retirement of the cycle before. While a bank is being read this rule does not apply, because the bank
 read is the one served. Release 1.0 lacked the rule and could start the younger bank while the older one's group
 had just entered the window.
 
@@ -252,8 +253,8 @@ order:
 A dropped tile frees its bank and lowers the ingress count by one. The admitted bit is read combinationally
 from the scoreboard's registers, and the sequencer registers it together with head of the same cycle, so the
 pair always comes from one scoreboard cycle. It decides on that pair 2 to 3 cycles before the tile's first
-bank read, and keeps no other copy of head than the older bank's wait in ``older_waits``, which is cleared by
-any retirement. Every decision discards the pair, and the next decision waits for
+bank read, and keeps no other copy of head. The older bank's answer counts for the younger bank only if no
+retirement came in the cycle in which it was taken. Every decision discards the pair, and the next decision waits for
 a fresh one. Retirement clears the slot's admitted and landed bits at the edge at which head advances.
 
 The pair can only be out of date in a safe direction. An admitted bit is set by a start, which forces a fresh
