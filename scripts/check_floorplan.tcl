@@ -113,7 +113,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set message [format "utilization %.1f%% of the core, target %.0f%% +- %.0f" \
   $utilization $target_utilization $utilization_tolerance]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {[info exists ::env(CHECK_ECO_RECORD)] && $::env(CHECK_ECO_RECORD) ne ""} {
+  # An ECO layout is a routed one, which the placement target does not fit; sign-off's frozen check holds its cells.
+  puts [format "check_floorplan: note utilization %.1f%% of the routed core, not judged against the placement target" \
+    $utilization]
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail $message
 } else {
   pass $message
@@ -433,16 +437,72 @@ if {$missing == 0} {
   fail "[expr {$missing - 10}] more scan flops are in no chain"
 }
 
+# Check a spare that the ECO has put to use
+proc check_used_spare {inst spare} {
+  global in_chain spare_faults
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "used spare $spare ([$inst getName]) has $pin open"
+      incr spare_faults
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        fail "used spare $spare ([$inst getName]) drives nothing from $pin"
+        incr spare_faults
+      }
+    } elseif {[string match spare_*_tie_lo [$net getName]]} {
+      fail "used spare $spare ([$inst getName]) still has $pin on [$net getName]"
+      incr spare_faults
+    }
+  }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
+    fail "used spare flop $spare ([$inst getName]) is in no chain"
+    incr spare_faults
+  }
+}
+
 # Spare cells
 # Every input sits on its cluster's tie net, clock pins aside, which trace to clk or pclk. No output has a
-# load, and no spare is in a chain.
+# load, and no spare is in a chain. A spare that an ECO record lists as used must have left its tie net, drive
+# a load and, for a flop, sit in a chain; a used flop carries the register name that the record gives it.
+set used_spares [dict create]
+set spare_names [dict create]
+if {[info exists ::env(CHECK_ECO_RECORD)] && $::env(CHECK_ECO_RECORD) ne ""} {
+  set record [open $::env(CHECK_ECO_RECORD)]
+  while {[gets $record line] >= 0} {
+    if {[regexp {^used (\S+) } $line -> spare]} {
+      dict set used_spares $spare 1
+    } elseif {[regexp {^renamed (\S+) (\S+)$} $line -> spare register]} {
+      dict set spare_names $register $spare
+    }
+  }
+  close $record
+  puts "check_floorplan: [dict size $used_spares] spares used by the ECO record $::env(CHECK_ECO_RECORD)"
+}
 set spare_faults 0
 set cluster_sizes [dict create]
+set used_count 0
+set free_count 0
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_([a-z]+[0-9]*)_} [$inst getName] -> cluster]} {
+  set spare [$inst getName]
+  if {[dict exists $spare_names $spare]} {
+    set spare [dict get $spare_names $spare]
+  }
+  if {![regexp {^spare_([a-z]+[0-9]*)_} $spare -> cluster]} {
     continue
   }
   dict incr cluster_sizes $cluster
+  if {[dict exists $used_spares $spare]} {
+    incr used_count
+    check_used_spare $inst $spare
+    continue
+  }
+  incr free_count
   if {[dict exists $in_chain [$inst getName]]} {
     fail "spare [$inst getName] is in chain [dict get $in_chain [$inst getName]]"
     incr spare_faults
@@ -489,10 +549,12 @@ foreach net [$block getNets] {
   }
 }
 set wrong_size [dict filter $cluster_sizes script {cluster size} {expr {$size != $spares_per_cluster}}]
-if {[dict size $cluster_sizes] != $spare_clusters || [dict size $wrong_size] > 0} {
+if {$used_count != [dict size $used_spares]} {
+  fail "the ECO record lists [dict size $used_spares] used spares, and $used_count were found"
+} elseif {[dict size $cluster_sizes] != $spare_clusters || [dict size $wrong_size] > 0} {
   fail "spare clusters [dict size $cluster_sizes] of $spare_clusters, wrong sizes: $wrong_size"
 } elseif {$spare_faults == 0} {
-  pass "$spare_clusters spare clusters of $spares_per_cluster cells, tied, unloaded and out of the chains"
+  pass "$spare_clusters spare clusters of $spares_per_cluster cells: $used_count used and connected, $free_count free, tied, unloaded and out of the chains"
 }
 
 # Check the chain report that the shift simulation reads

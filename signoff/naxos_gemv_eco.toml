@@ -77,3 +77,55 @@ scheme = "qualified"
 from = ["u_apb_regs.hold_slices_m1", "u_apb_regs.hold_groups_m1"]
 to = ["u_apb_regs.job_slices_m1", "u_apb_regs.job_groups_m1"]
 reason = "held stable in pclk while the start request is up; the core loads it only on the synchronized request"
+
+# APB reset level into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_rst.sync_n"]
+reason = "the APB reset level reaches the core's error requests through its own two-flop synchronizer"
+
+# Each fix withheld must fail the bench
+[[fault]]
+name = "withhold_f1"
+build = "rm eco/rtl/f1_apb_reset_events.patch && make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "withhold_f2"
+build = "rm eco/rtl/f2_bank_order.patch && make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "withhold_f3"
+build = "rm eco/rtl/f3_abort_after_apb_reset.patch && make eco-src"
+fails = "bench"
+
+# Metal-only change of the routed 1.0 layout
+[frozen]
+start = "build/flow/final/naxos_gemv.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = ["spare_*_flop_*", "u_apb_regs.job_unowned$_SDFF_PP0_", "u_apb_regs.u_reset_to_core.meta$_DFF_P_",
+          "u_apb_regs.u_reset_to_core.q$_DFF_P_", "u_tile_seq.retire_seen$_DFF_P_"]
+reason = "the four new registers are spare flops in place, renamed to their RTL names, so each shows as a spare removed and a register added"
+
+# A metal-only change: no cell of 1.0 moves or changes size, and only the four renamed spare flops count as added
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+# the patch's own nets, the nets that it taps or rewires, the tie nets of the used clusters and the scan nets
+[[goal]]
+figure = "nets_rerouted"
+max = 100
