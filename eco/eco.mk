@@ -58,12 +58,12 @@ eco-patch: eco-synth final
 	python3 eco/patch_to_tcl.py $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH)
 
 # Metal-only change of the routed 1.0 database
-# The stage runs again only when the patch, the script or the 1.0 layout changes.
+# The stage runs again only when the patch, the script or the 1.0 layout changes. Its key is kept as the final
+# stage of the ECO's build folder, which the views of 1.1 then key on.
 ECO_LAYOUT_DIR = $(ECO_BUILD)/layout
 ECO_FINAL_DIR = $(ECO_BUILD)/final
 ECO_LAYOUT_INPUTS = $(ECO_PATCH) eco/eco_layout.tcl $(FLOW_BUILD)/keys/final $(SCAN_CHAIN_REPORT) flow/config.mk
 
-eco-layout: FLOW_KEYS = $(ECO_BUILD)/keys
 eco-layout: eco-patch
 	$(call flow_stage,final,$(ECO_LAYOUT_INPUTS),$(ECO_FINAL_DIR)/naxos_gemv.gds, \
 	  rm -rf $(ECO_LAYOUT_DIR) $(ECO_FINAL_DIR) && mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_FINAL_DIR) && \
@@ -74,7 +74,7 @@ eco-layout: eco-patch
 	  $(ORFS_MAKE) do-gds RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) OBJECTS_DIR=$(abspath $(ECO_LAYOUT_DIR)/objects) \
 	    LOG_DIR=$(abspath $(ECO_LAYOUT_DIR)/logs) && \
 	  for kind in odb def v sdc gds spef; do cp $(ECO_LAYOUT_DIR)/6_final.$$kind $(ECO_FINAL_DIR)/naxos_gemv.$$kind; done && \
-	  cp $(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/eco_record.txt $(ECO_FINAL_DIR)/)
+	  cp $(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/eco_record.txt $(ECO_FINAL_DIR)/,$(ECO_BUILD)/keys)
 
 
 # Floorplan, scan and spare targets on the changed layout, with the spares that the ECO used

@@ -33,19 +33,20 @@ ROUTE_INPUTS = $(FLOW_KEYS)/cts
 FINAL_INPUTS = $(FLOW_KEYS)/route flow/spare_report.tcl
 
 # Run a stage only when the content of its inputs has changed
-# $(1) stage, $(2) input files, $(3) result that must exist, $(4) commands
+# $(1) stage, $(2) input files, $(3) result that must exist, $(4) commands, $(5) folder of the keys if not
+# FLOW_KEYS
 define flow_stage
-	@mkdir -p $(FLOW_KEYS)
+	@mkdir -p $(or $(5),$(FLOW_KEYS))
 	@key=$$({ cat $(2); echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -d ' ' -f 1); \
-	if [ -f $(3) ] && [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1) 2>/dev/null)" ]; then \
+	if [ -f $(3) ] && [ "$$key" = "$$(cat $(or $(5),$(FLOW_KEYS))/$(1) 2>/dev/null)" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
 	  echo "flow: running $(1)"; \
-	  rm -f $(FLOW_KEYS)/$(1); \
+	  rm -f $(or $(5),$(FLOW_KEYS))/$(1); \
 	  start=$$(date +%s); \
 	  $(4) || exit 1; \
 	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"; \
-	  echo $$key > $(FLOW_KEYS)/$(1); \
+	  echo $$key > $(or $(5),$(FLOW_KEYS))/$(1); \
 	fi
 endef
 
