@@ -100,7 +100,7 @@ ECO_VIEWS = FLOW_BUILD=$(ECO_BUILD) FINAL_DIR=$(ECO_FINAL_DIR) ORFS_RESULTS=$(ab
 .PHONY: eco-signoff eco-signoff-run eco-equiv eco-own-checks eco-views eco-views-check eco-path-report
 
 eco-signoff: eco-layout
-	$(MAKE) --no-print-directory -k eco-signoff-run eco-equiv eco-own-checks eco-check-floorplan eco-views \
+	$(MAKE) --no-print-directory -k eco-signoff-run eco-equiv eco-own-checks eco-check-floorplan eco-spare-report eco-views \
 	  eco-views-check eco-path-report
 
 eco-signoff-run:
@@ -129,3 +129,10 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen ECO_DEF=$(ECO_FINAL_DIR)/naxos_gemv.def ECO_RECORD=$(ECO_FINAL_DIR)/eco_record.txt \
 	  ECO_PICTURE_BLOCK=$(ECO_BUILD)/eco_block.png ECO_PICTURE_AREA=$(ECO_BUILD)/eco_area.png \
 	  openroad -exit -no_splash -no_init eco/picture.tcl
+
+# Spare cells of 1.1, used and free, checked against the changed layout
+.PHONY: eco-spare-report
+
+eco-spare-report:
+	python3 eco/spare_report.py --spares $(FLOW_BUILD)/spares/spare_cells.txt --record $(ECO_FINAL_DIR)/eco_record.txt \
+	  --def $(ECO_FINAL_DIR)/naxos_gemv.def --out $(ECO_FINAL_DIR)/spare_cells.txt
