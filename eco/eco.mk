@@ -16,7 +16,7 @@ ECO_TEST_PATCHES ?= $(sort $(wildcard eco/tests/*.patch))
 eco-src:
 	@rm -rf $(ECO_SRC).new
 	@mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb model sim $(ECO_SRC).new/
+	@cp -r rtl tb model sim design.json $(ECO_SRC).new/
 	@for patch in $(ECO_RTL_PATCHES) $(ECO_TEST_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_SRC).new -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; \
@@ -136,3 +136,10 @@ eco-picture:
 eco-spare-report:
 	python3 eco/spare_report.py --spares $(FLOW_BUILD)/spares/spare_cells.txt --record $(ECO_FINAL_DIR)/eco_record.txt \
 	  --def $(ECO_FINAL_DIR)/naxos_gemv.def --out $(ECO_FINAL_DIR)/spare_cells.txt
+
+# Testbench on the three-lane fallback of the patched RTL, outside CI
+# The script reads the design description and the sources from its working folder, here the patched copy.
+.PHONY: eco-bench-lanes3
+
+eco-bench-lanes3: eco-src
+	cd $(ECO_SRC) && $(CURDIR)/scripts/bench_lanes3.sh "$(SIM_FOUR_STATE)"
