@@ -62,14 +62,15 @@ eco-patch: eco-synth final
 # stage of the ECO's build folder, which the views of 1.1 then key on.
 ECO_LAYOUT_DIR = $(ECO_BUILD)/layout
 ECO_FINAL_DIR = $(ECO_BUILD)/final
-ECO_LAYOUT_INPUTS = $(ECO_PATCH) eco/eco_layout.tcl $(FLOW_BUILD)/keys/final $(SCAN_CHAIN_REPORT) flow/config.mk
+ECO_LAYOUT_INPUTS = $(ECO_PATCH) eco/eco_layout.tcl eco/all_layer.txt $(FLOW_BUILD)/keys/final $(SCAN_CHAIN_REPORT) \
+	flow/config.mk
 
 eco-layout: eco-patch
 	$(call flow_stage,final,$(ECO_LAYOUT_INPUTS),$(ECO_FINAL_DIR)/naxos_gemv.gds, \
 	  rm -rf $(ECO_LAYOUT_DIR) $(ECO_FINAL_DIR) && mkdir -p $(ECO_LAYOUT_DIR)/logs $(ECO_FINAL_DIR) && \
 	  ECO_DIR=$(abspath $(ECO_LAYOUT_DIR)) ECO_BASE_DB=$(abspath $(FINAL_DIR)/naxos_gemv.odb) \
 	    ECO_BASE_SDC=$(abspath $(FINAL_DIR)/naxos_gemv.sdc) ECO_BASE_CHAINS=$(abspath $(SCAN_CHAIN_REPORT)) \
-	    ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	    ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_ALL_LAYER=$(abspath eco/all_layer.txt) \
 	    $(call flow_script,eco/eco_layout.tcl,eco_layout) LOG_DIR=$(abspath $(ECO_LAYOUT_DIR)/logs) && \
 	  $(ORFS_MAKE) do-gds RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) OBJECTS_DIR=$(abspath $(ECO_LAYOUT_DIR)/objects) \
 	    LOG_DIR=$(abspath $(ECO_LAYOUT_DIR)/logs) && \

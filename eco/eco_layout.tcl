@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 
 # Sort the free spares by kind and cluster
 # A spare is named spare_CLUSTER_KIND_INDEX. Flops carry the clock of their cluster.
-set spare_kinds {INVx1 inv INVx4 inv NAND2x1 nand2 NOR2x1 nor2 AOI22x1 aoi22 OAI22x1 oai22 SDFHx1 flop}
+set spare_kinds {INVx1 inv INVx4 inv NAND2x1 nand2 NOR2x1 nor2 AOI22x1 aoi22 OAI22x1 oai22 SDFHx1 flop BUFx2 buf}
 
 # Spares that can stand in for a patch gate, in order of preference, with each spare pin's patch pin
 # A two-input gate with both inputs on one net is an inverter, and an AOI22 or OAI22 with its two pairs on the
@@ -56,6 +56,7 @@ set substitutes {
   nor2  {{nor2 {A A B B Y Y}} {oai22 {A1 A A2 B B1 A B2 B Y Y}}}
   aoi22 {{aoi22 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y}}}
   oai22 {{oai22 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y}}}
+  buf   {{buf {A A Y Y}}}
 }
 set clusters {}
 foreach inst [$block getInsts] {
@@ -63,7 +64,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_(.+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index]} {
     continue
   }
-  if {$kind in {tie buf icg}} {
+  if {$kind in {tie icg}} {
     continue
   }
   lappend free_spares($cluster,$kind) $inst
@@ -182,6 +183,22 @@ proc centroid {points} {
   set count [llength $points]
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
+# A part that rewires a pin matched by the all-layer list takes new cells in free sites instead of spares
+# The list holds one pattern a line, with comments that give the reason.
+set new_cell_pattern ""
+set list_file [open $::env(ECO_ALL_LAYER)]
+foreach line [split [read $list_file] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    set new_cell_pattern [expr {$new_cell_pattern eq "" ? $line : "$new_cell_pattern|$line"}]
+  }
+}
+close $list_file
+foreach rewire $patch_rewires {
+  if {$new_cell_pattern ne "" && [regexp -- $new_cell_pattern [dict get $rewire instance]]} {
+    lappend new_cell_nets [dict get $rewire net]
+  }
+}
 for {set i 0} {$i < $item_count} {incr i} {
   set p [part_of $i]
   lappend part_items($p) $i
@@ -227,12 +244,70 @@ proc take_gate_spare {kind point} {
   return {}
 }
 
+# Create the cells of a part that does not fit the spares, at its anchor
+# Detailed placement makes them legal below. A new flop takes the clock leaf of the nearest flop of its clock.
+proc place_new_cells {p anchor} {
+  global part_items items patch_cells spare_of pin_map_of part_of_item new_cells block dbu
+  set db [ord::get_db]
+  foreach i $part_items($p) {
+    lassign [lindex $items $i] type name pins domain
+    if {$type eq "flop"} {
+      set master_name SDFHx1_ASAP7_75t_L
+      set inst_name [escaped $name]
+    } else {
+      set master_name [dict get [lindex $patch_cells $i] master]
+      set inst_name "eco_$name"
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $block $master $inst_name]
+    $inst setLocation [expr {round([lindex $anchor 0] * $dbu)}] [expr {round([lindex $anchor 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set spare_of($name) $inst
+    set part_of_item($name) $p
+    if {$type eq "flop"} {
+      set clock_net [nearest_clock_leaf $anchor $domain]
+      [$inst findITerm CLK] connect $clock_net
+    } else {
+      set pin_map_of($name) [concat {*}[lmap pin [dict keys $pins] {list $pin $pin}]]
+    }
+    lappend new_cells $inst
+  }
+}
+
+proc nearest_clock_leaf {point domain} {
+  global block
+  set best ""
+  set best_distance 1e9
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_domain [$net getName]] ne $domain} {
+      continue
+    }
+    set d [distance $point [location_um $inst]]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fail "no clock leaf of $domain for a new flop"
+  }
+  return $best
+}
+
 # Take spares for each part, the largest first
 # A part is placed around the pins that it drives, or around all the cells that it connects if it drives none.
 # The flops of a part come from one cluster of their clock, so that the two stages of a synchronizer stay side
 # by side. The gates then come from the clusters nearest the part.
 set used_spares {}
 set part_order [lsort -integer -decreasing -index 1 [lmap p [array names part_items] {list $p [llength $part_items($p)]}]]
+set new_cells {}
 foreach entry $part_order {
   set p [lindex $entry 0]
   if {[llength $part_points($p)] == 0} {
@@ -242,6 +317,21 @@ foreach entry $part_order {
     set anchor [centroid $part_targets($p)]
   } else {
     set anchor [centroid $part_points($p)]
+  }
+  set part_anchor($p) $anchor
+  set new_cell_part 0
+  if {[info exists new_cell_nets]} {
+    foreach i $part_items($p) {
+      foreach net [dict values [lindex $items $i 2]] {
+        if {$net in $new_cell_nets} {
+          set new_cell_part 1
+        }
+      }
+    }
+  }
+  if {$new_cell_part} {
+    place_new_cells $p $anchor
+    continue
   }
   set flops {}
   foreach i $part_items($p) {
@@ -316,7 +406,7 @@ proc release_net {net} {
 }
 
 proc connect_spare {inst pins {open_pins {}}} {
-  global touched_nets
+  global touched_nets new_loads
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -334,6 +424,9 @@ proc connect_spare {inst pins {open_pins {}}} {
       set net [find_or_create_net [dict get $pins $pin]]
       $iterm connect $net
       lappend touched_nets [$net getName]
+      if {[$iterm isInputSignal]} {
+        lappend new_loads([$net getName]) $iterm
+      }
     } elseif {[$iterm isInputSignal] && $pin ni $open_pins} {
       return -code error "pin $pin of [$inst getName] has no patch net"
     }
@@ -369,6 +462,9 @@ foreach register $patch_registers {
   if {[catch {connect_spare $inst [dict create D [dict get $register d] QN [dict get $register qn]] {SE SI}} message]} {
     fail $message
   }
+  if {$inst in $new_cells} {
+    continue
+  }
   if {[$block findInst $name] ne "NULL" || [$block findInst [escaped $name]] ne "NULL"} {
     fail "a cell named $name is already in the design"
   }
@@ -399,6 +495,120 @@ foreach rewire $patch_rewires {
   set net [find_or_create_net [dict get $rewire net]]
   $iterm connect $net
   lappend touched_nets [$net getName]
+  lappend new_loads([$net getName]) $iterm
+}
+
+# Buffer the long new branches
+# A spare pin that joins a net far from every pin that the net had before would load its driver with a long new
+# wire and could break the slew limit. A free BUFx2 of the cluster nearest the old pin closest to such pins then
+# taps the net there and drives them.
+set buffer_reach 45.0
+set buffered {}
+set unbuffered {}
+foreach name [lsort [array names new_loads]] {
+  set net [$block findNet $name]
+  set old_points {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $new_loads($name)} {
+      lappend old_points [location_um [$iterm getInst]]
+    }
+  }
+  if {[llength $old_points] == 0} {
+    continue
+  }
+  set far {}
+  set far_points {}
+  foreach iterm $new_loads($name) {
+    set point [location_um [$iterm getInst]]
+    set nearest [lindex [lsort -real [lmap old $old_points {distance $old $point}]] 0]
+    if {$nearest > $buffer_reach} {
+      lappend far $iterm
+      lappend far_points $point
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set centre [centroid $far_points]
+  set tap [lindex [lsort -real -index 1 [lmap old $old_points {list $old [distance $old $centre]}]] 0 0]
+  set taken [take_gate_spare buf $tap]
+  if {$taken eq ""} {
+    puts "eco: no free buffer is left for the long branch of $name, which stays unbuffered"
+    lappend unbuffered [list $name [llength $far]]
+    continue
+  }
+  lassign $taken cluster buffer
+  if {[distance $tap [location_um $buffer]] > $buffer_reach} {
+    puts "eco: the nearest free buffer to the pins of $name is [format %.1f [distance $tap [location_um $buffer]]] um\
+      away, so the branch stays unbuffered"
+    lappend free_spares($cluster,buf) $buffer
+    lappend unbuffered [list $name [llength $far]]
+    continue
+  }
+  set branch [find_or_create_net "${name}_eco_branch"]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  if {[catch {connect_spare $buffer [dict create A $name Y [$branch getName]]} message]} {
+    fail $message
+  }
+  lappend used_spares [list [$buffer getName] "buffer:$name" $cluster [format %.1f [distance $tap [location_um $buffer]]]]
+  lappend buffered [list $name [llength $far] [$buffer getName]]
+  puts "eco: [$buffer getName] drives [llength $far] far pins of $name"
+}
+
+# Make the new cells legal
+# Fill cells around each new part are removed until twice the new cells' width is free. Every other cell is
+# locked, so only the new cells move, and the gaps are filled again afterwards.
+set removed_fill {}
+if {[llength $new_cells] > 0} {
+  set needed 0
+  foreach inst $new_cells {
+    incr needed [[$inst getMaster] getWidth]
+  }
+  set anchor_points [lmap inst $new_cells {location_um $inst}]
+  set centre [centroid $anchor_points]
+  set fill {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend fill $inst
+    }
+  }
+  set freed 0
+  set half 2.0
+  while {$freed < 2 * $needed && $half < 30.0} {
+    set half [expr {$half + 1.0}]
+    foreach inst $fill {
+      set point [location_um $inst]
+      if {[$inst getName] ni $removed_fill && abs([lindex $point 0] - [lindex $centre 0]) <= $half &&
+          abs([lindex $point 1] - [lindex $centre 1]) <= $half} {
+        lappend removed_fill [$inst getName]
+        incr freed [[$inst getMaster] getWidth]
+      }
+    }
+  }
+  foreach name $removed_fill {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  puts "eco: [llength $removed_fill] fill cells removed within [format %.1f $half] um of ([format %.1f [lindex $centre 0]], [format %.1f [lindex $centre 1]]) for [llength $new_cells] new cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
+  global_connect
+  foreach inst $new_cells {
+    set location_after([$inst getName]) [location_um $inst]
+  }
 }
 
 # Join the new registers to the scan chains
@@ -576,6 +786,22 @@ foreach pair $renamed {
 puts $record "# spares used: spare, patch item, cluster, distance from the part's anchor in um"
 foreach entry $used_spares {
   puts $record "used [join $entry { }]"
+}
+puts $record "# new cells of an all-layer part: name, master, place in um"
+foreach inst $new_cells {
+  lassign [location_um $inst] x y
+  puts $record [format "new %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
+}
+puts $record "# fill cells removed for the new cells"
+foreach name $removed_fill {
+  puts $record "fill_removed $name"
+}
+puts $record "# long branches: net, far pins, buffer or none"
+foreach entry $buffered {
+  puts $record "branch [join $entry { }]"
+}
+foreach entry $unbuffered {
+  puts $record "branch [join $entry { }] none"
 }
 puts $record "# scan: chain, flop taken ahead of, registers inserted"
 foreach entry $scan_inserted {

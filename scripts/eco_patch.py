@@ -1404,6 +1404,10 @@ def genlib_expression(tree):
     return f"({genlib_expression(tree[1])}{operator}{genlib_expression(tree[2])})"
 
 
+def complex_cells(patch):
+    return sum(1 for cell in patch.cells if cell["master"].startswith(("AOI22", "OAI22")))
+
+
 def mapping_library(library, path):
     # Every spare master costs one unit, so that the mapper counts cells. An AOI22
     # or OAI22 with its last two inputs tied is offered as a three-input cell.
@@ -1524,10 +1528,10 @@ def map_patch(finder, forms, folder, yosys, library, shapes, tables, genlib, lev
             depth = patch_depths(candidate, library, finder.base, levels)
             total = sum(depth(net)[1] for net in candidate.target_nets + [entry["d_net"]
                                                                          for entry in candidate.new_registers])
-            candidates.append((len(candidate.cells), total, place, path, candidate))
+            candidates.append((len(candidate.cells), complex_cells(candidate), total, place, path, candidate))
     if not candidates:
         raise EcoError(f"no mapped patch in {folder} gives the values of N1")
-    _, result["depth"], _, result["mapped"], result["patch"] = min(candidates, key=lambda item: item[:3])
+    _, _, result["depth"], _, result["mapped"], result["patch"] = min(candidates, key=lambda item: item[:4])
     return result
 
 
@@ -2151,11 +2155,12 @@ def run(args):
                    f"the paths from the registers, old data kept on {len(forms)} registers")
         return trials[key]
 
-    # Among equal cell counts take the shorter paths, then the fewer forms
+    # Among equal cell counts take the fewer AOI22 and OAI22 cells, of which each cluster has one, then the
+    # shorter paths, then the fewer forms
     def score(result):
         if result is None:
             return (float("inf"),)
-        return (len(result["patch"].cells), result["depth"], len(result["forms"]))
+        return (len(result["patch"].cells), complex_cells(result["patch"]), result["depth"], len(result["forms"]))
 
     # Targets that can share one term are moved together, because their term costs once
     groups = collections.defaultdict(dict)

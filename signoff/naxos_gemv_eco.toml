@@ -105,10 +105,12 @@ fails = "bench"
 start = "build/flow/final/naxos_gemv.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 except = ["spare_*_flop_*", "u_apb_regs.job_unowned$_SDFF_PP0_", "u_apb_regs.u_reset_to_core.meta$_DFF_P_",
-          "u_apb_regs.u_reset_to_core.q$_DFF_P_", "u_tile_seq.retire_seen$_DFF_P_"]
-reason = "the four new registers are spare flops in place, renamed to their RTL names, so each shows as a spare removed and a register added"
+          "u_apb_regs.u_reset_to_core.q$_DFF_P_", "u_tile_seq.retire_seen$_DFF_P_", "eco_patch_c*", "FILLER_*",
+          "ECOFILL_*"]
+reason = "the new registers of F1 and F3 are spare flops in place, renamed to their RTL names, so each shows as a spare removed and a register added; F2 is an all-layer part, whose new cells and flop take the sites of fill cells that are removed and filled again around them (eco/all_layer.txt gives why)"
 
-# A metal-only change: no cell of 1.0 moves or changes size, and only the four renamed spare flops count as added
+# No cell of 1.0 moves or changes size. The cells added are the three spare flops renamed for F1 and F3 and the
+# 16 cells of the all-layer F2 part, and the cells removed are those three spares under their old names.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -119,11 +121,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 19
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 3
 
 # the patch's own nets, the nets that it taps or rewires, the tie nets of the used clusters and the scan nets
 [[goal]]
