@@ -291,5 +291,13 @@ cycle, so the hold does not act on the difference, and the decisions, the order 
 the throughput cost are as reviewed above. The missing reset noted above now concerns ``retire_seen``. It is
 still harmless, because ``snap_wait`` is reset and masks it. The 1.1 scoreboard pipeline model with the
 revised hold passes with 1,045,449 states in 137 s and still fails on the 1.0 logic, and a copy that also
-computes the first form found both equal wherever the hold can act. The plan (section Window and sequencer)
-still calls ``older_waits`` a flop.
+computes the first form found both equal wherever the hold can act.
+
+The open points above were then closed as follows. The interface specification and the plan state every
+changed outcome, the discard window after ``presetn`` rises and the ABORTED cases with overlapping resets
+included, and list the changes from 1.0. The testbench patch covers two and three events of one kind in a
+long APB reset, 24 short-reset trials, the parked copies over six retirement timings, and an APB reset in
+mid-job followed by a core reset with STATUS read after it. Each case failed on the 1.0 RTL and passes with the
+fixes (run record Testbench cases for faults F1 to F3). The crossing check passes on the new synchronizer, and
+its two flops come from one ``clk`` cluster. Not covered by a test: an event inside the longer discard window,
+where either outcome is allowed, and the two resets overlapping in F3.

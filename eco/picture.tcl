@@ -20,13 +20,15 @@ while {[gets $record line] >= 0} {
     lappend nets $name
   } elseif {[regexp {^used (\S+) (\S+) } $line -> spare item]} {
     lappend cells $spare $item
+  } elseif {[regexp {^new (\S+) } $line -> name]} {
+    lappend cells $name new
   } elseif {[regexp {^renamed (\S+) (\S+)$} $line -> spare register]} {
     set register_of($spare) $register
   }
 }
 close $record
 
-# Bound the changed area by the used spares, with a margin
+# Bound the changed area by the used spares and the new cells, with a margin
 set x0 1e9
 set y0 1e9
 set x1 -1e9
@@ -39,7 +41,7 @@ foreach {spare item} $cells {
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    puts "eco picture: FAIL used spare $name is not in $::env(ECO_DEF)"
+    puts "eco picture: FAIL cell $name of the ECO record is not in $::env(ECO_DEF)"
     exit 1
   }
   lappend used_insts $inst
@@ -51,7 +53,7 @@ foreach {spare item} $cells {
 }
 set margin 6.0
 set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-puts "eco picture: [llength $used_insts] used spares and [llength $nets] rerouted nets in $area um"
+puts "eco picture: [llength $used_insts] used spares and new cells and [llength $nets] rerouted nets in $area um"
 
 # Draw the rerouted nets and the used spares over dimmed wiring
 proc draw_eco {nets insts area} {
