@@ -10,6 +10,9 @@ ports and registers are specified in the interface specification, and the functi
 
 The figures here come from the released layout, whose sign-off runs are named beside each figure. The layout
 of a clean checkout is the same each time, so ``make signoff`` and ``make views`` give you the same block.
+Release 1.1 is an ECO on the 1.0 layout with the same outline, pins and clock tree, so everything below holds
+for both releases unless it names one. You take the views of 1.1 from ``make eco-views``, which writes them to
+``build/eco/views/``.
 
 Placing the block
 =================
@@ -408,6 +411,11 @@ TIELOx1 that ties every spare input low. ``make final`` lists every spare with i
 connections in ``build/flow/spares/spare_cells.txt``. The spare flops and clock gates already sit on leaves of
 their unit's clock tree.
 
+Release 1.1 used 25 of them (the APB, sequencer and second activation clusters), and 170 remain free.
+``make eco-spare-report`` lists each spare as used or free in ``build/eco/final/spare_cells.txt``, with a count
+for each cluster, and ``make eco-check-floorplan`` checks that every used spare is connected and every free one
+still tied and unloaded.
+
 A logic fix in metal only takes these steps on the routed database:
 
 1. Find the nearest cluster of the unit in the spare list.
@@ -417,11 +425,17 @@ A logic fix in metal only takes these steps on the routed database:
 4. Run ``make signoff`` on the result. A spare flop that the fix uses must also be linked into the nearest
    chain of its clock, and the chain report updated, so that the scan shift check passes.
 
+``make eco-layout`` runs these steps as a script for release 1.1. It synthesizes the patched RTL, lets
+``scripts/eco_patch.py`` take the changed cones and map them onto the spare masters, wires them into the 1.0
+database, joins the new flops to the chains and reroutes the touched nets. A fix whose targets are listed in
+``eco/all_layer.txt`` takes new cells in the sites of fill cells beside its logic instead, with every other cell
+locked. For 1.1 that was F2, whose gates the sequencer's cluster could not hold.
+
 ``flow/eco.tcl`` (``make eco``) is a scripted round of the same kind for timing. It repairs from the routed
 database, removes the wires of the touched nets, routes them again and writes a new GDS.
 
 Status
 ======
 
-The block is signed off and released as 1.0. The release notes give the commit, the sign-off run and the
-known weaknesses.
+The block is signed off and released as 1.1, an ECO on release 1.0. The release notes give the commits, the
+sign-off runs, the changes from 1.0 and the known weaknesses.

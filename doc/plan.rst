@@ -1058,6 +1058,13 @@ The flow writes every spare with its cell, location, dont_touch mark and connect
 nearest cluster. The floorplan check holds the layout to this plan: 13 clusters of 15 cells, every input tied
 or on a clock, no load, and no spare in a chain.
 
+Release 1.1 put three fixes on this layout as an ECO. F1 and F3, at the APB registers, took 19 cells of the APB,
+sequencer and second activation clusters, and 6 spare buffers drive their longer new branches. F2 needed 15
+gates next to the sequencer's snapshot registers, more than the sequencer's cluster holds, and the next
+clusters lie 50 um and more away, so it was placed as new cells instead. The sizing above thus held for the two
+small fixes and not for F2, whose hold logic has to judge both banks' state. For 1.1 the floorplan check reads
+the ECO record and holds every used spare to its connections and every free one to the rules above.
+
 Throughput
 ==========
 
