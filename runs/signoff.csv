@@ -13,3 +13,17 @@ naxos_gemv,setup_slack_ns,0.049576
 naxos_gemv,synth_cells,35031
 naxos_gemv,timed_endpoints,42500
 naxos_gemv,wire_length_um,490138
+naxos_gemv_eco,bench_throughput_pct,96.3
+naxos_gemv_eco,cell_area_um2,7288.19
+naxos_gemv_eco,core_area_um2,32519.2
+naxos_gemv_eco,die_area_um2,34128.9
+naxos_gemv_eco,excepted_endpoints,108
+naxos_gemv_eco,exceptions,14
+naxos_gemv_eco,hold_slack_ns,0.009607
+naxos_gemv_eco,max_delays_ns,1
+naxos_gemv_eco,period_ns,1
+naxos_gemv_eco,power_mw,75.9895
+naxos_gemv_eco,setup_slack_ns,0.049577
+naxos_gemv_eco,synth_cells,34885
+naxos_gemv_eco,timed_endpoints,42516
+naxos_gemv_eco,wire_length_um,491088
