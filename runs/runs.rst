@@ -165,6 +165,24 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - n/a
+   * - `Testbench cases for faults F1 to F3, run on the 1.0 RTL <r17_eco_faults_on_1v0.rst>`_
+     - 85c5663
+     - the 1.1 bench on the 1.0 RTL: F1, F2 (3 of 6 timings) and F3 fail, all 12 runs pass with the fixes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `The 1.1 ECO on the routed 1.0 layout <r18_eco_1v1.rst>`_
+     - 2e306fa
+     - ECO sign-off run 1, make eco-signoff --record, SIGNOFF PASS, own checks and routed equivalence pass
+     - +49.6 ps
+     - 0
+     - +9.6 ps
+     - n/a
+     - 0
+     - die 34,129 um2, cells 7,288 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
