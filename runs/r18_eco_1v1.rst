@@ -139,8 +139,9 @@ ECO sign-off run 1 ran the 1.1 bench (12 runs, all pass), coverage (99.8% of lin
 mutants (29 of 30 caught, 17 of 20 in control logic) and gate simulation of the synthesized and the routed
 1.1 netlists (24 of 24). The edits of ``naxos_apb_regs.sv`` move the draw. The three reducer survivors of 1.0
 are drawn again (105, 107 and 109), and mutant 10 survives too: it inverts ``~err_ack`` in ``err_set``, so an
-error bit is set one ``pclk`` cycle later, still within the bound of the interface specification. A test that
-pinned the cycle would hold the design to more than its specification, so none was added. ``make
+error bit is set one ``pclk`` cycle later and again while the acknowledge stays up, still within the bound of
+the interface specification for a bit that is read. A test that clears the bit in the cycles just after it is
+set could catch it, and is not written yet, so the mutant stands as an open point. ``make
 eco-bench-lanes3`` ran the 1.1 bench on the three-lane fallback: 12 of 12 runs pass, throughput 97.4%.
 
 Not checked
