@@ -1,13 +1,165 @@
-=========================
-Naxos-GEMV release 1.0
-=========================
+===========================
+Naxos-GEMV release notes
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 corrects three faults of release 1.0 at the ports and registers. It is made as an ECO on the routed
+1.0 layout: the 1.0 RTL, bench and scripts stay as they are, so that ``make`` still rebuilds the 1.0 database,
+and the RTL and test changes are patches in ``eco/`` that ``make`` applies to a copy. It is built from commit
+d253450, and every figure below comes from that commit's release run (run record Release run of 1.1)
+unless it names another run.
+
+Changes from 1.0
+----------------
+
+Each of these was a case that the interface specification says must end otherwise. The specification's
+section Changes from release 1.0 gives the outcomes of both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Fault
+     - Release 1.0
+     - Fix
+     - Change
+   * - F1
+     - Two or more errors of one kind during an APB reset, or a short APB reset over an acknowledge with a
+       second event waiting, were reported a few ``pclk`` cycles after the reset.
+     - The core sees the APB reset through a new two-flop synchronizer and drops its waiting error events
+       while it does.
+     - 2 flops and 8 gates on spare cells. An event up to three ``pclk`` periods and three ``clk`` cycles
+       after ``presetn`` rises may now be discarded.
+   * - F2
+     - With both banks full, the bank filled later could start while the first bank's group had just
+       entered the window, so its copy of a tile gave the results.
+     - The younger bank starts only if the older bank was asked about in the cycle before, waited, and head
+       did not advance in that cycle.
+     - 1 flop and 15 gates as new cells beside the sequencer's snapshot registers (an all-layer part).
+   * - F3
+     - A job that ran across an APB reset and was then ended by a core reset was not reported ABORTED.
+     - A flop marks a job that the core runs but the APB side no longer owns, and the abort condition reads it.
+     - 1 flop and 8 gates on spare cells.
+
+The testbench gained a case for each fault, each seen to fail on the 1.0 RTL, and the scoreboard pipeline
+model gained the bank order rule, which fails on the 1.0 logic and holds on the fix.
+
+The ECO
+-------
+
+``make eco-layout`` synthesizes the patched RTL, takes from it the changed logic only (31 gates and 4 flops,
+cut where the 1.0 netlist already computes the same function), and wires it into the routed 1.0 database.
+F1 and F3 use 19 spare cells of the APB, sequencer and second activation clusters, and 6 spare buffers on
+long new branches, so their change is metal only. F2 did not fit the spares within reach: the sequencer's
+cluster holds 9 logic cells against its 15 gates, and the spread branches broke the slew limit. Its 16 cells
+are therefore new cells in the sites of 138 fill cells beside the snapshot registers, with every other cell
+locked. No 1.0 cell moved or changed size, 81 nets were rerouted, and 170 spares remain free. The run record
+The 1.1 ECO on the routed 1.0 layout gives the details, and ``doc/eco_area.png`` shows the changed area.
+
+.. image:: eco_area.png
+   :width: 450
+   :alt: Changed area of 1.1, with the rerouted nets, the used spares and the new cells marked
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of d253450 with empty build and home folders.
+It rebuilt the 1.0 layout to GDS and signed it off as before, then applied the ECO and signed off 1.1 with its
+own configuration, ``signoff/naxos_gemv_eco.toml``: the same locked limits, a ``[frozen]`` table started from
+the 1.0 DEF and the ECO's own goals.
+
+::
+
+   SIGNOFF PASS naxos_gemv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The routed netlist was proved equal to the patched RTL with ``scan_en`` held at 0, all eight of the project's
+own checks passed, the floorplan check counted 25 spares used and 170 free, the views were written and read
+back, ``make eco-views-check`` held them to sign-off, and the path report ran. Each of the configuration's
+three faults, which withholds one fix, failed the bench.
+
+=============================================  ===================================
+Figure                                         1.1
+=============================================  ===================================
+setup slack at SS, ``func`` / ``shift``        +49.6 ps / +674.6 ps
+hold slack at FF                               +9.6 ps
+scoreboard loop, worst setup slack at SS       +207 ps
+workload throughput                            96.3% of one tile per 64 cycles
+power at the workload (estimate)               76.0 mW
+static IR drop, worst rail (estimate)          1.39% (9.7 mV)
+placed cells, of them new                      45,233, 16
+cells moved or resized                         0
+nets rerouted                                  81
+spare cells used, free                         25, 170
+SLVT share                                     2.65% of cells
+=============================================  ===================================
+
+Views
+-----
+
+``make eco-views`` writes the views of 1.1 into ``build/eco/views/`` and reads each one back, as for 1.0.
+
+=========================  ===========  ===================================================================
+File                       Bytes        Content
+=========================  ===========  ===================================================================
+``naxos_gemv.gds``          72,884,494  layout with the SRAM cells merged by name (empty)
+``naxos_gemv.lef``             101,587  abstract, the same pins and obstructions as 1.0
+``naxos_gemv_slow.lib``      1,669,407  timing model of ``func`` at SS
+``naxos_gemv_fast.lib``      1,623,536  timing model of ``func`` at FF
+``naxos_gemv.v``             5,628,745  final netlist with scan chains, spare cells and the new cells
+``naxos_gemv_slow.spef``    72,042,185  parasitics of the layout flow's extraction
+``naxos_gemv_fast.spef``    72,042,185  the same file, since the rules hold one process corner
+``naxos_gemv_func.sdc``        289,098  stand-alone constraints of the functional mode
+``naxos_gemv_shift.sdc``       289,669  stand-alone constraints of the scan shift mode
+=========================  ===========  ===================================================================
+
+Against the 1.0 views of the same release run, the LEF is the same byte for byte, and the stand-alone
+constraints differ only in four comment lines (one more register under the mean clock arrival). The timing
+models differ on about 2,000 lines of their tables. The largest change is +155 ps on the setup arcs of
+``apb_wdata`` against ``pclk``, whose period is 10 ns. ``make eco-views-check`` holds each model of 1.1 to the
+1.1 netlist's timing, port by port, as for 1.0.
+
+Known weaknesses
+----------------
+
+Those of 1.0 below still hold, apart from the three faults. In addition:
+
+* F2 is not metal only. Its 16 new cells took the sites of fill cells, so a mask set for 1.1 changes the base
+  layers in a window of 6 um around (57.3, 100.0) um.
+* Three long new branches run 30 to 47 um to the second activation cluster. They meet the slew limit with spare
+  buffers, and their paths have ample slack.
+* The patch is checked by simulation and proved by the equivalence checks, not by the finder itself.
+* The bench does not test an error event inside the longer discard window after an APB reset, where either
+  outcome is allowed, nor the APB and core resets overlapping in F3.
+* The 1.1 RTL changes the mutant draw. Beside the three reducer mutants of 1.0, mutant 10 of the 1.1 draw
+  survives: it inverts ``~err_ack`` in the APB side's error set term, which sets an error bit one ``pclk``
+  cycle later and again while the acknowledge stays up. A test that clears the bit just after it is set could
+  catch it and is not written yet. Both mutant bars are met.
+
+Rebuilding release 1.1
+----------------------
+
+::
+
+   git checkout d253450
+   mkdir -p /var/cache/naxos_build && ln -s /var/cache/naxos_build build
+   make signoff SIGNOFF_ARGS=--release
+
+This rebuilds and signs off 1.0 first, then 1.1, in about 150 minutes on eight cores. The 1.1 views
+are in ``build/eco/views/``, its layout in ``build/eco/final/`` and its sign-off report in
+``build/signoff/naxos_gemv_eco/``.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Naxos-GEMV, the split-K matrix-vector engine with four lanes, hardened
 flat on ASAP7 at 1.0 GHz at SS in a die of 225.72 x 151.20 um (34,129 um2). It is built from commit 5f4bd0d. Every figure below comes from that commit's release run (run record Release run),
 and the integration notes tell you how to place and connect the block.
 
 Sign-off
-========
+--------
 
 ``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of 5f4bd0d with empty build and home folders. It
 rebuilt the layout to GDS and gave, with the release bars, under which nothing may stand open:
@@ -38,7 +190,7 @@ The power, the IR drop and the slack of paths through the SRAMs are estimates, b
 typical only and carry no power data.
 
 Views
-=====
+-----
 
 ``make views`` writes the views into ``build/flow/views/`` from the routed database, each timing model in a
 session of its own corner, and each mode's constraints as a stand-alone SDC with the clock arrivals written
@@ -65,7 +217,7 @@ You must add two things to your constraints when you use the timing models: the 
 instance, and a bound on the reset pins. The integration notes (section Timing models) give both.
 
 Known weaknesses
-================
+----------------
 
 * The GDS holds the SRAM macros as empty cells of their own names, because the kit has no layout for them.
   You merge your SRAM layouts into them.
@@ -85,7 +237,7 @@ Known weaknesses
   for area.
 
 Rebuilding the release
-======================
+----------------------
 
 You check out the release commit, point ``build/`` at an empty folder and run the sign-off with the release bars:
 
