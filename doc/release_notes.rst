@@ -128,8 +128,9 @@ Those of 1.0 below still hold, apart from the three faults. In addition:
 
 * F2 is not metal only. Its 16 new cells took the sites of fill cells, so a mask set for 1.1 changes the base
   layers in a window of 6 um around (57.3, 100.0) um.
-* Three long new branches run 30 to 47 um to the second activation cluster. They meet the slew limit with spare
-  buffers, and their paths have ample slack.
+* Six new branches that end more than 45 um from every old pin of their net are driven by spare buffers, and the
+  farthest spare gate sits 46.8 um from its part (ECO sign-off run 1). Their wires are longer than a placed
+  fix would need, and they meet the slew limit and timing.
 * The patch is checked by simulation and proved by the equivalence checks, not by the finder itself.
 * The bench does not test an error event inside the longer discard window after an APB reset, where either
   outcome is allowed, nor the APB and core resets overlapping in F3.

@@ -39,16 +39,17 @@ lands more than 45 um from every old pin of its net gets a free spare BUFx2 wher
 join the nearest chain of their clock, the two synchronizer stages next to each other, and take their RTL names.
 
 The first layout put every fix on spares. The 31 gates need ten AOI22 or OAI22 cells in the first mapping, and
-each cluster has one, so F1 and F3 were spread over eight clusters up to 123 um from their registers. Timing met
-(+49.6 ps setup at SS), but the sign-off electrical check failed on 20 pins:
+each cluster has one, so F1 and F3 were spread over eight clusters up to 123 um from their registers. In
+``make eco-signoff --record`` on that layout (commit cc83c75, stopped after the deck checks when the next layout
+replaced it) timing met (+49.6 ps setup at SS), but the electrical check failed on 20 pins:
 
 ::
 
    fail slew/func/SS: 20 pins over; worst spare_ingress_nor2_1/A 0.4134 ns (at most 0.32),
      u_apb_regs.u_reset_to_core.meta$_DFF_P_/D 0.4115 ns (at most 0.32)
 
-Buffering the long branches with spare buffers and a mapping that prefers fewer AOI22 and OAI22 cells left four
-pins over (worst 0.3593 ns on ``spare_lane3_oai22_0/A1``), all on gates more than 90 um from their part. The
+Buffering the long branches with spare buffers and a mapping that prefers fewer AOI22 and OAI22 cells (an
+uncommitted trial, timed by sign-off's parasitics, electrical and slack checks alone) left four pins over (worst 0.3593 ns on ``spare_lane3_oai22_0/A1``), all on gates more than 90 um from their part. The
 cause is capacity: the sequencer's cluster holds nine logic spares, F2 alone needs 15 gates next to the
 snapshot registers, and the three clusters within 50 um of the APB registers (apb, sequencer and activation0)
 hold 27 together against the 31 gates of all three fixes.

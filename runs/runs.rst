@@ -174,7 +174,25 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - n/a
-   * - `The 1.1 ECO on the routed 1.0 layout <r18_eco_1v1.rst>`_
+   * - `The 1.1 ECO on the routed 1.0 layout <r18_eco_1v1.rst>`_, first layout, every fix on spares
+     - cc83c75
+     - make eco-signoff --record, stopped after the deck checks; electrical failed (20 pins over the slew limit)
+     - +49.6 ps
+     - 0
+     - +9.6 ps
+     - n/a
+     - 0
+     - die 34,129 um2
+   * - `The 1.1 ECO on the routed 1.0 layout <r18_eco_1v1.rst>`_, spare buffers on long branches
+     - uncommitted, between d3a9377 and 2e306fa
+     - sign-off parasitics, electrical and slack only; electrical failed (4 pins over the slew limit)
+     - +49.6 ps
+     - n/a
+     - +9.6 ps
+     - n/a
+     - n/a
+     - n/a
+   * - `The 1.1 ECO on the routed 1.0 layout <r18_eco_1v1.rst>`_, F2 all-layer (ECO sign-off run 1)
      - 2e306fa
      - ECO sign-off run 1, make eco-signoff --record, SIGNOFF PASS, own checks and routed equivalence pass
      - +49.6 ps
