@@ -117,9 +117,15 @@ File                       Bytes        Content
 
 Against the 1.0 views of the same release run, the LEF is the same byte for byte, and the stand-alone
 constraints differ only in four comment lines (one more register under the mean clock arrival). The timing
-models differ on about 2,000 lines of their tables. The largest change is +155 ps on the setup arcs of
-``apb_wdata`` against ``pclk``, whose period is 10 ns. ``make eco-views-check`` holds each model of 1.1 to the
-1.1 netlist's timing, port by port, as for 1.0.
+models differ on about 2,000 lines of their tables. The largest changes are on ``pclk``, whose period is
+10 ns. At SS the setup arc of ``apb_wdata[0]`` grows by 145 ps (321 to 466 ps) and the minimum period by 153 ps
+(769 to 923 ps). Both come from F3. The path from the CTRL write decode to ``status_aborted`` now runs through
+four spare cells in the sequencer and activation0 clusters (INVx1, BUFx2, OAI22x1 and BUFx2) and becomes the
+worst ``pclk`` path, with 4.74 ns of slack from the port and 9.08 ns between registers. The paths from the
+APB reset synchronizer to ``apb_rdata`` lose 58 ps, because the patch adds two loads to its output (15 loads
+and 24.0 fF against 13 and 14.3 fF). These paths were read with the open timer from each model's netlist and
+parasitics at SS, rebuilt from layouts whose DEFs equal the release run's byte for byte.
+``make eco-views-check`` holds each model of 1.1 to the 1.1 netlist's timing, port by port, as for 1.0.
 
 Known weaknesses
 ----------------
