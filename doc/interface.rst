@@ -487,7 +487,9 @@ with a delay of a few ``pclk`` cycles. The testbench must allow the bounds below
 that the change has been made by the n-th rising edge of that clock after the event. A read whose setup phase
 starts at or after that edge returns the new value. Each bound is the largest count seen in simulation over
 all clock phases, plus one cycle of the receiving clock for each crossing on the path, because a synchronizer
-can take one cycle more to resolve.
+can take one cycle more to resolve. The bounds hold at the nominal frequencies. Every crossing is a four-phase
+handshake or a synchronized level, so the registers also work with either clock slower than nominal, in
+either ratio, but the bounds in cycles then differ.
 
 .. list-table::
    :header-rows: 1
