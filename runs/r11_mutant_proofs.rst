@@ -149,3 +149,6 @@ known whether the full design can produce it. Until the assumption is proved, mu
 proved equivalent. For 106 and 108 the claim also holds ``scan_en`` at 0. The step from the zeroed stack rows
 back to the real ones is argued here and not checked by a tool. A row that no operation reads while it is dirty
 cannot reach an output, because the reducer's control never looks at data.
+
+The assumption was proved later for core resets of two cycles or more, which the interface specification asks
+for (run record Proof of the steady slice count).

@@ -210,6 +210,15 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 34,129 um2, cells 7,288 um2
+   * - `Proof of the steady slice count <r21_slices_steady.rst>`_
+     - uncommitted, after 909acac
+     - slices_steady proved on 1.0 and 1.1 with a job state lemma, for core resets of two cycles or more; make mutant-proofs passes, 11 of 11 jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.

@@ -209,21 +209,30 @@ foreach prefix {gold mutant} own [list [concat $shared $gold_only] [concat $shar
 }
 
 # Add the assumptions, forced values and lemmas of the proof
+# Several lemma files are checked together as one induction, so each may rest on the others.
 set checks {}
-if {$option(-assume) ne ""} {
-    puts $out "  wire extra_assumed;"
-    puts $out [read_text $option(-assume)]
-    set assumed extra_assumed
+set assumptions {}
+set number 0
+foreach file $option(-assume) {
+    incr number
+    puts $out "  wire extra_assumed_$number;"
+    puts $out [regsub -all {\mextra_assumed\M} [read_text $file] extra_assumed_$number]
+    lappend assumptions extra_assumed_$number
+}
+if {[llength $assumptions] > 0} {
+    set assumed "([join $assumptions { & }])"
 } else {
     set assumed 1'b1
 }
 if {$option(-extra) ne ""} {
     puts $out [read_text $option(-extra)]
 }
-if {$option(-lemma) ne ""} {
-    puts $out "  wire lemma_ok;"
-    puts $out [read_text $option(-lemma)]
-    lappend checks "~lemma_ok"
+set number 0
+foreach file $option(-lemma) {
+    incr number
+    puts $out "  wire lemma_ok_$number;"
+    puts $out [regsub -all {\mlemma_ok\M} [read_text $file] lemma_ok_$number]
+    lappend checks "~lemma_ok_$number"
 }
 
 # Compare every output in every frame

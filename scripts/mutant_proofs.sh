@@ -6,6 +6,7 @@ out=${MUTANT_PROOF_DIR:-build/mutant-proofs}
 budget=${MUTANT_PROOF_BUDGET:-1800}
 checker=${MUTANT_CHECKER:-}
 only=${MUTANT_PROOF_ONLY:-}
+rtl_dir=${MUTANT_PROOF_RTL:-rtl}
 cases=tests/mutants
 failures=0
 passes=0
@@ -75,12 +76,12 @@ prove() {
   echo "mutant-proofs: $job: $top, mutant $patch, expecting $expect"
 
   # Apply the patch to a copy of the RTL
-  cp -r rtl "$dir/rtl"
+  cp -r "$rtl_dir" "$dir/rtl"
   if [ "$patch" != none ] && ! patch -s -p1 -d "$dir" < "$cases/$patch.patch"; then
     finish "$job" FAIL "the patch does not apply"
     return
   fi
-  if ! prepare "$dir" gold "$top" rtl || ! prepare "$dir" mutant "$top" "$dir/rtl"; then
+  if ! prepare "$dir" gold "$top" "$rtl_dir" || ! prepare "$dir" mutant "$top" "$dir/rtl"; then
     finish "$job" FAIL "synthesis of the designs, see $dir/prepare_*.log"
     return
   fi
@@ -114,10 +115,20 @@ prove() {
 
   # Run the engine, which ends in a proof, a counterexample or no answer
   # The sequential equivalence engine leaves what it could not decide in sm01.aig, which property directed
-  # reachability then takes. A bounded search only looks for counterexamples.
+  # reachability then takes. A bounded search only looks for counterexamples. Induction runs its step on the
+  # reduced product only after a search of 20 frames has found no counterexample, because the step alone
+  # proves nothing about the first frames.
   if [ "$engine" = search ]; then
     (cd "$dir" && timeout "$budget" yosys-abc -c "read_aiger miter.aig; print_stats; scorr; bmc3 -F 100") \
       > "$dir/abc.log" 2>&1
+  elif [ "$engine" = induction ]; then
+    (cd "$dir" && timeout "$budget" yosys-abc -c \
+      "read_aiger miter.aig; print_stats; scorr; print_stats; write_aiger reduced.aig; bmc3 -F 20") > "$dir/abc.log" 2>&1
+    if grep -aq "No output asserted in 20 frames" "$dir/abc.log"; then
+      local left=$((budget - SECONDS + start))
+      [ $left -lt 60 ] && left=60
+      (cd "$dir" && timeout "$left" yosys-abc -c "read_aiger reduced.aig; ind -F 8 -v") >> "$dir/abc.log" 2>&1
+    fi
   else
     (cd "$dir" && timeout "$budget" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v") > "$dir/abc.log" 2>&1
     if grep -aq "Networks are UNDECIDED" "$dir/abc.log" && [ -f "$dir/sm01.aig" ]; then
@@ -187,11 +198,15 @@ for entry in 0 1 2 3; do
 done
 
 # Check that the slice count changes only while the reducer has no plan
-# The reducer proofs below take this as an assumption, so they rest on it.
-prove slices_steady naxos_gemv none proved dprove -reset_frames "0 1 2 3 4" -resets "rst_n=0 presetn=0" \
-  -free_clock pclk -lemma $cases/slices_steady_top.v
+# The reducer proofs below take this as an assumption, so they rest on it. It holds only together with the job
+# state lemma, so both are proved as one induction, for core resets of two cycles or more. The controls show a
+# counterexample without the reset assumption and a START that changes the slice count with it.
+prove slices_steady naxos_gemv none proved induction -reset_frames "0 1 2 3 4" -resets "rst_n=0 presetn=0" \
+  -free_clock pclk -assume $cases/reset_two_cycles.v -lemma "$cases/slices_steady_top.v $cases/job_state_top.v"
+prove short_reset naxos_gemv none counterexample induction -reset_frames "0 1 2 3 4" -resets "rst_n=0 presetn=0" \
+  -free_clock pclk -lemma "$cases/slices_steady_top.v $cases/job_state_top.v"
 prove slices_fixed naxos_gemv none counterexample search -reset_frames "0 1 2 3 4" -resets "rst_n=0 presetn=0" \
-  -free_clock pclk -lemma $cases/slices_fixed_top.v
+  -free_clock pclk -assume $cases/reset_two_cycles.v -lemma $cases/slices_fixed_top.v
 
 # Check that the original never selects right operand entry 0, and that the check sees entry 1 selected
 prove right_entry0_idle naxos_reducer none proved dprove -reset_frames "0 1" -resets "rst rst_port" \
@@ -218,8 +233,8 @@ prove result_bit_stack naxos_reducer result_bit counterexample dprove -reset_fra
   -lemma $cases/stack_clean.v
 
 # Sum up by mutant
-verdict 104 slices_steady slices_fixed right_entry0_idle right_entry1_idle sel_right_start result_bit
-verdict 106 slices_steady slices_fixed sel_left_reset stack_free_slices result_bit_stack
-verdict 108 slices_steady slices_fixed sel_left_unreset stack_free_slices result_bit_stack
+verdict 104 slices_steady short_reset slices_fixed right_entry0_idle right_entry1_idle sel_right_start result_bit
+verdict 106 slices_steady short_reset slices_fixed sel_left_reset stack_free_slices result_bit_stack
+verdict 108 slices_steady short_reset slices_fixed sel_left_unreset stack_free_slices result_bit_stack
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]
