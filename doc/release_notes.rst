@@ -138,12 +138,13 @@ Those of 1.0 below still hold, apart from the three faults. In addition:
   farthest spare gate sits 46.8 um from its part (ECO sign-off run 1). Their wires are longer than a placed
   fix would need, and they meet the slew limit and timing.
 * The patch is checked by simulation and proved by the equivalence checks, not by the finder itself.
-* The bench does not test an error event inside the longer discard window after an APB reset, where either
-  outcome is allowed, nor the APB and core resets overlapping in F3.
-* The 1.1 RTL changes the mutant draw. Beside the three reducer mutants of 1.0, mutant 10 of the 1.1 draw
-  survives: it inverts ``~err_ack`` in the APB side's error set term, which sets an error bit one ``pclk``
-  cycle later and again while the acknowledge stays up. A test that clears the bit just after it is set could
-  catch it and is not written yet. Both mutant bars are met.
+* The 1.1 RTL changes the mutant draw. Mutant 10 of the 1.1 draw, which inverts ``~err_ack`` in the APB side's
+  error set term, survived ECO sign-off run 1. A bench case added since clears RANGE while its handshake is
+  still under way, with ``clk`` at 100 ns for that job, and catches it. The three reducer mutants of 1.0
+  survive as 105, 107 and 109, and are proved equal to the RTL for core resets of two cycles or more (run
+  record Proof of the steady slice count).
+* A core reset of one ``clk`` cycle, shorter than the interface allows, can raise ``r_valid`` over an empty
+  output buffer, which then gives eight stale beats. It is outside the specification and has no test.
 
 Rebuilding release 1.1
 ----------------------
@@ -234,8 +235,9 @@ Known weaknesses
   pessimism would pass ``make views-check``.
 * Five control-logic mutants of sign-off's draw survive in the release run (two stage tag valid bits in the
   top and three in the reducer's operand selects). Both mutant bars are met with them. A test added after the
-  release (a73a80b) kills the two tag mutants. The other three are proved equivalent only under an assumption
-  that is not proved yet (run record The five surviving control mutants).
+  release (a73a80b) kills the two tag mutants. The other three were proved equivalent under an assumption that
+  was proved later for core resets of two cycles or more (run records The five surviving control mutants and
+  Proof of the steady slice count).
 * The trials that reset a domain during an error handshake reach their windows through fixed timing. A change
   of the RTL's latencies could move them out of their windows without a failure.
 * The scoreboard pipeline model is cut to a window of 2 slots, 3 groups and 2 slices, and leaves out a second

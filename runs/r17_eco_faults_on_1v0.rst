@@ -101,4 +101,5 @@ Not checked
 The bench does not test an event inside the longer discard window after an APB reset, where the
 specification allows either outcome. It also does not test F3 with the two resets overlapping, which the
 specification now says leaves ABORTED at 0. The short-reset trials with the tile held 5 cycles never reached
-the state of an acknowledge with a waiting event. Coverage, mutants and the gate-level runs were not run.
+the state of an acknowledge with a waiting event. Coverage, mutants and the gate-level runs were not run. The
+first two cases were added later (run record Testbench cases for mutant 10 and the open 1.1 cases).

@@ -142,7 +142,8 @@ mutants (29 of 30 caught, 17 of 20 in control logic) and gate simulation of the 
 are drawn again (105, 107 and 109), and mutant 10 survives too: it inverts ``~err_ack`` in ``err_set``, so an
 error bit is set one ``pclk`` cycle later and again while the acknowledge stays up, still within the bound of
 the interface specification for a bit that is read. A test that clears the bit in the cycles just after it is
-set could catch it, and is not written yet, so the mutant stands as an open point. ``make
+set could catch it, and is not written yet, so the mutant stands as an open point. That test was added later and
+catches it (run record Testbench cases for mutant 10 and the open 1.1 cases). ``make
 eco-bench-lanes3`` ran the 1.1 bench on the three-lane fallback: 12 of 12 runs pass, throughput 97.4%.
 
 Not checked

@@ -210,6 +210,15 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 34,129 um2, cells 7,288 um2
+   * - `Testbench cases for mutant 10 and the open 1.1 cases <r20_bench_1v1_cases.rst>`_
+     - b1eee2f
+     - sign-off function checks of 1.1 (lock, design, bench, coverage, mutants, gate simulation), all pass; mutants 30 of 30 and 17 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `Proof of the steady slice count <r21_slices_steady.rst>`_
      - uncommitted, after 909acac
      - slices_steady proved on 1.0 and 1.1 with a job state lemma, for core resets of two cycles or more; make mutant-proofs passes, 11 of 11 jobs
