@@ -132,25 +132,30 @@ The source of 1.1 is pointed at with ``MUTANT_PROOF_RTL`` (after ``make eco-src`
      - not run
      - counterexamples in frames 8 and 11, as expected (265 s and 243 s)
 
-The full ``make mutant-proofs`` on one core took 56 minutes and gave:
+The full ``make mutant-proofs`` ran again on a fresh clone of commit 471a2df, on one core, with empty build and
+home folders, and took 54 minutes:
 
 ::
 
-   mutant-proofs: slices_steady PASS (proved, 240 s)
-   mutant-proofs: short_reset PASS (counterexample, 202 s)
-   mutant-proofs: slices_fixed PASS (counterexample, 237 s)
-   mutant-proofs: right_entry0_idle PASS (proved, 88 s)
-   mutant-proofs: right_entry1_idle PASS (counterexample, 44 s)
-   mutant-proofs: sel_right_start PASS (proved, 58 s)
-   mutant-proofs: result_bit PASS (counterexample, 52 s)
-   mutant-proofs: sel_left_reset PASS (proved, 1192 s)
-   mutant-proofs: sel_left_unreset PASS (proved, 1068 s)
-   mutant-proofs: stack_free_slices PASS (counterexample, 125 s)
-   mutant-proofs: result_bit_stack PASS (counterexample, 41 s)
+   mutant-proofs: slices_steady PASS (proved, 298 s)
+   mutant-proofs: short_reset PASS (counterexample, 249 s)
+   mutant-proofs: slices_fixed PASS (counterexample, 219 s)
+   mutant-proofs: right_entry0_idle PASS (proved, 90 s)
+   mutant-proofs: right_entry1_idle PASS (counterexample, 46 s)
+   mutant-proofs: sel_right_start PASS (proved, 54 s)
+   mutant-proofs: result_bit PASS (counterexample, 34 s)
+   mutant-proofs: sel_left_reset PASS (proved, 1063 s)
+   mutant-proofs: sel_left_unreset PASS (proved, 995 s)
+   mutant-proofs: stack_free_slices PASS (counterexample, 124 s)
+   mutant-proofs: result_bit_stack PASS (counterexample, 43 s)
    mutant-proofs: mutant 104 PASS
    mutant-proofs: mutant 106 PASS
    mutant-proofs: mutant 108 PASS
    11 passed, 0 failed
+
+On another fresh clone of 471a2df, after ``make eco-src``, ``slices_steady`` on the 1.1 RTL was proved in 350 s.
+The times in the table above come from the first runs, on the same files before they were committed. The full
+run of those files took 56 minutes with the same verdicts.
 
 What stays open
 ---------------

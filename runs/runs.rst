@@ -220,7 +220,7 @@ iteration, all with free tracks.
      - n/a
      - n/a
    * - `Proof of the steady slice count <r21_slices_steady.rst>`_
-     - uncommitted, after 909acac
+     - 471a2df
      - slices_steady proved on 1.0 and 1.1 with a job state lemma, for core resets of two cycles or more; make mutant-proofs passes, 11 of 11 jobs
      - n/a
      - n/a
