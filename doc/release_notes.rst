@@ -8,8 +8,9 @@ Release 1.1
 Release 1.1 corrects three faults of release 1.0 at the ports and registers. It is made as an ECO on the routed
 1.0 layout: the 1.0 RTL, bench and scripts stay as they are, so that ``make`` still rebuilds the 1.0 database,
 and the RTL and test changes are patches in ``eco/`` that ``make`` applies to a copy. It is built from commit
-d253450, and every figure below comes from that commit's release run (run record Release run of 1.1)
-unless it names another run.
+b1eee2f, and every figure below comes from that commit's release run (run record Release run of 1.1 at
+b1eee2f) unless it names another run. The layout is the one first released from d253450, and b1eee2f adds
+three bench cases.
 
 Changes from 1.0
 ----------------
@@ -65,7 +66,7 @@ The 1.1 ECO on the routed 1.0 layout gives the details, and ``doc/eco_area.png``
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of d253450 with empty build and home folders.
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of b1eee2f with empty build and home folders.
 It rebuilt the 1.0 layout to GDS and signed it off as before, then applied the ECO and signed off 1.1 with its
 own configuration, ``signoff/naxos_gemv_eco.toml``: the same locked limits, a ``[frozen]`` table started from
 the 1.0 DEF and the ECO's own goals.
@@ -151,11 +152,11 @@ Rebuilding release 1.1
 
 ::
 
-   git checkout d253450
+   git checkout b1eee2f
    mkdir -p /var/cache/naxos_build && ln -s /var/cache/naxos_build build
    make signoff SIGNOFF_ARGS=--release
 
-This rebuilds and signs off 1.0 first, then 1.1, in about 150 minutes on eight cores. The 1.1 views
+This rebuilds and signs off 1.0 first, then 1.1, in 150 to 170 minutes on eight cores. The 1.1 views
 are in ``build/eco/views/``, its layout in ``build/eco/final/`` and its sign-off report in
 ``build/signoff/naxos_gemv_eco/``.
 

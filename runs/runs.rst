@@ -228,6 +228,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - n/a
+   * - `Release run of 1.1 at b1eee2f <r22_release_run_1v1_b1eee2f.rst>`_
+     - b1eee2f
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0 and 1.1, own checks, views and path reports pass; 1.1 mutants 30 of 30
+     - +49.6 ps
+     - 0
+     - +9.6 ps
+     - n/a
+     - 0
+     - die 34,129 um2, cells 7,288 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
