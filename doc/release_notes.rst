@@ -125,7 +125,8 @@ four spare cells in the sequencer and activation0 clusters (INVx1, BUFx2, OAI22x
 worst ``pclk`` path, with 4.74 ns of slack from the port and 9.08 ns between registers. The paths from the
 APB reset synchronizer to ``apb_rdata`` lose 58 ps, because the patch adds two loads to its output (15 loads
 and 24.0 fF against 13 and 14.3 fF). These paths were read with the open timer from each model's netlist and
-parasitics at SS, rebuilt from layouts whose DEFs equal the release run's byte for byte.
+parasitics at SS, from ``make views eco-views`` on commit 909acac, whose layouts equal the release run's byte
+for byte (the same DEF md5 sums).
 ``make eco-views-check`` holds each model of 1.1 to the 1.1 netlist's timing, port by port, as for 1.0.
 
 Known weaknesses
