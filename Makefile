@@ -18,6 +18,7 @@ include scripts/reports.mk
 include scripts/proofs.mk
 include eco/eco.mk
 include eco/model.mk
+include flow/v2/v2.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 

@@ -1065,6 +1065,267 @@ clusters lie 50 um and more away, so it was placed as new cells instead. The siz
 small fixes and not for F2, whose hold logic has to judge both banks' state. For 1.1 the floorplan check reads
 the ECO record and holds every used spare to its connections and every free one to the rules above.
 
+Compact floorplan (release 2.0)
+===============================
+
+Release 2.0 is the 1.1 design, with four lanes and the same ten macros, in a smaller outline. The function,
+the ports, the clocks and every target of the specification stay as they are. Only the outline, the macro
+positions, the pin positions and the figures that follow from them change. The 1.0 floorplan above stays the
+floorplan of releases 1.0 and 1.1. The trials that decided the 2.0 outline are in the run record Compact
+outline trials.
+
+Area budget
+-----------
+
+The standard-cell area of each unit comes from the 1.1 synthesis (``scripts/unit_area.py``, which gives every
+gate that synthesis numbered the unit that most of its loads belong to). The last column scales each unit by
+1.31, the growth of the 1.1 cell area from synthesis (5,581 um2) to the routed layout (7,288 um2), which
+covers the scan swap, the clock tree, hold buffers and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 14 22
+
+   * - Unit
+     - Cells
+     - Flops
+     - Synthesis (um2)
+     - Routed estimate (um2)
+   * - reducer, scoreboard and merge buffer logic
+     - 16,727
+     - 4,693
+     - 2,633
+     - 3,440
+   * - lanes, block scalers, row accumulator, tile sequencer and top
+     - 11,383
+     - 1,907
+     - 1,698
+     - 2,220
+   * - activation loader and port buffers
+     - 3,952
+     - 1,979
+     - 787
+     - 1,030
+   * - ingress
+     - 2,496
+     - 942
+     - 408
+     - 530
+   * - APB registers and reset synchronizers
+     - 327
+     - 132
+     - 55
+     - 70
+   * - standard cells in all
+     - 34,885
+     - 9,653
+     - 5,581
+     - 7,290
+
+The macros cover 11,966 um2. With their 2.16 um halos, clipped to the core where a macro stands on its edge,
+they take about 14,500 um2 of the core. The core is therefore the macro area with halos plus the cell area
+divided by the density that routing allows. At the 1.0 density (41% of the free area) that is the 1.0 core. A
+density of 60% to 72% of the free area gives a core of 24,600 to 26,600 um2, and a die of 26,000 to 28,000
+um2 with the 2.16 um ring. The trials find the density at which the design still routes and closes timing.
+
+Outline limits from the data flow
+---------------------------------
+
+The macro columns set a lower bound on each side, below which the outline cannot hold the data flow at any
+density.
+
+* Height. The west edge carries the 286 weight-stream pins between the two banks, and the east edge the 268
+  activation and result pins between A0 and A1. At one pin on every other M4 track (0.096 um) 286 pins take
+  27.5 um, plus 2 um at each macro corner. The two 46.8 um banks and that gap give a core at least 125.1 um
+  high. The two scale macros (11.2 um each, 28.9 um with one halo below, between and above them) fit in the
+  same gap.
+* Width. Two 33.25 um columns (banks and activation macros), four 16.72 um merge macros with 4.32 um between
+  merge1 and merge2, the activation channel (12.96 um), two pair channels (at least 12.12 um) and the centre
+  channel (at least 12.96 um) give a core at least 187.9 um wide.
+
+The bound is thus a core of 187.9 x 125.3 um, a die of about 24,900 um2. There the free area would be about
+9,200 um2, and the cells would fill 79% of it. The outline is therefore set by the density at which the
+design still routes, within the macro bounds.
+
+Three outlines near 3:2 are tried, from the loosest to the tightest, each on the 2.16 um grid in height and the
+0.054 um site grid in width. The free area is the core less the macros and their halos, and the density is the
+routed estimate of 7,290 um2 over it. The starting utilization counts the macros, the synthesized cells and
+the scan swap (11,966 + 5,581 + 703 um2) over the core, and is the figure that the floorplan check holds the
+placed design to, within 3 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 12 14 12
+
+   * - Die (um)
+     - Core (um)
+     - Free area
+     - Density
+     - Start utilization
+     - Centre channel
+   * - 204.12 x 136.08 (27,776 um2)
+     - 199.80 x 131.76
+     - 11,817 um2
+     - 62%
+     - 69.3%
+     - 20.97 um
+   * - 200.88 x 133.92 (26,902 um2)
+     - 196.56 x 129.60
+     - 10,965 um2
+     - 66%
+     - 71.6%
+     - 17.73 um
+   * - 197.64 x 131.76 (26,041 um2)
+     - 193.32 x 127.44
+     - 10,132 um2
+     - 72%
+     - 74.1%
+     - 14.49 um
+
+A trial is judged at placement and global route. It must place with no global-route overflow and with setup at
+SS, with scan flops, clock gates, OCV and uncertainty, within 5% of the period (-50 ps). Only then is it routed.
+
+Macro arrangement
+-----------------
+
+The pin edges fix the two macro columns. The weight stream enters on the west, so the banks and their scale
+macros stand on the west edge with ingress between them, and the activation and result ports leave on the
+east, so A0 and A1 stand on the east edge with the loader and the result registers between them. Three other
+arrangements were weighed:
+
+* The 1.0 arrangement holds the merge block between the read bands of A1 and A0, so that both activation read
+  buses run west beside it on M4. That needs a core at least 146.9 um high (46.8 + 12.3 + 2.16 + 84 + 2.16),
+  which at a 3:2 aspect is the 1.0 outline.
+* The activation macros could stand in the centre beside the lanes. Their read path would shorten, but the
+  worst activation path has only 3.3 ps of wire, and the activation port, the loader and the 512 staging bits
+  into the merge buffer would then have to cross the activation column.
+* The merge block could stand on the north edge. The APB registers and the clock root then have only the pair
+  channels behind the north pins.
+
+In 2.0 the merge block therefore stands on the south edge of the core, between the centre channel and the
+activation channel. A0's read bus runs west above it on M4, and A1's read bus crosses it on M6, the only free
+horizontal layer over a macro. The lanes, the block scalers and the row accumulator fill the strip above the
+merge block, the part of the centre channel beside it and the space between the banks. ``flow/v2/floorplan.tcl``
+computes every position from the core outline and the channel widths below, and stops if the centre channel,
+the scale macros or A0's read band do not fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 14 20
+
+   * - Macro
+     - Position
+     - Orientation
+     - Pin edge
+     - Rule
+   * - bank0, bank1
+     - west edge, top and bottom
+     - MY
+     - east
+     - bank0 on the highest 2.16 um row that fits
+   * - bank0_scale, bank1_scale
+     - on the banks' pin line, in the gap
+     - MY
+     - east
+     - one halo from their banks
+   * - act0, act1
+     - east edge, top and bottom
+     - R0
+     - west
+     - on the rows of the banks
+   * - merge0 to merge3
+     - south edge, west to east
+     - MY, R0, MY, R0
+     - facing in pairs
+     - merge3 one activation channel from A0 and A1
+
+Channels and tracks
+-------------------
+
+Halos are placement keep-outs only, so their tracks count for routing. A channel's vertical capacity is that
+of M5 and M7 (36.5 tracks per um), less 10% for the straps. M3 is left to the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - Channel
+     - Width
+     - Nets that cross it
+     - Tracks
+   * - activation channel (merge3 to A0 and A1)
+     - 12.96 um
+     - 256 write-data wires of each A macro turning to its M4 band, A1's 256 read wires rising to M6, about
+       five hold buffers per A input
+     - 426 vertical tracks, against 256 turning wires. The read wires need only vias there. The hold buffers
+       take 4.1 um of the 8.64 um that the halos leave.
+   * - pair channels (merge0 to merge1, merge2 to merge3)
+     - 14.04 um
+     - 128 read and 128 write pins of each facing macro, which leave on M4 at their own 0.288 um pitch and
+       need no turn. The read data of both macros runs along the channel to its two adders.
+     - 461 vertical tracks, against 256 read wires. The pins fit one in six M4 tracks.
+   * - centre channel (banks to merge0)
+     - the rest of the width, at least 12.96 um
+     - bank1's 256 read wires turning north to the lanes, and the write data from ingress to the banks
+     - at least 426 vertical tracks, against 256. The write data also runs over the banks on M5 and M7.
+   * - over the merge block
+     - 84 um high
+     - A1's 256 read wires, about 140 activation port and loader wires, and the 512 staging bits that reach
+       the pair channels from the north
+     - 1,150 M6 tracks against about 400 horizontal wires. The staging bits come down the pair channels.
+   * - above the merge block
+     - the rest of the height
+     - A0's and bank0's 256 read wires on M4 in their own 12.24 um bands, the lanes' and accumulators'
+       local wiring
+     - M2, M4 and M6 outside the two bands
+
+The scoreboard loop runs from the landing at the merge buffer's write side, in the pair channels, to the
+retirement at the reducer's read side, also in the pair channels. The two pair channels lie about 52 um apart
+centre to centre, against 56 um in 1.0, so the loop's wire does not grow. The 1.0 loop kept 208 ps of slack
+with 6 ps of wire.
+
+Pins
+----
+
+Pins are placed by ``flow/pins.tcl``, as in 1.0: the spans are read from the placed macros, so they follow the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 52
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge left between the macros
+   * - west
+     - ``w_*``
+     - 286
+     - the gap between bank1 and bank0 less 2 um at each corner. 286 pins need 27.5 um at one pin on every
+       other M4 track.
+   * - east
+     - ``a_*``, ``r_*``
+     - 268
+     - the gap between A1 and A0 less 2 um at each corner. 268 pins need 25.7 um.
+   * - north
+     - ``clk`` and the 101 others
+     - 102
+     - the whole edge. ``clk`` within 5 um of its middle.
+
+Every port register stays next to its pins, so the port budgets (400 ps on the weight stream, 500 ps on the
+activation and result ports, 4.5 ns on APB) keep their 1.0 margins. The longest port path in 1.0, ``r_ready``
+to the output buffer, had 53 ps of wire over about the same distance from the east pins to the pair channels.
+
+Power grid and clock tree
+-------------------------
+
+The grid (``flow/pdn.tcl``) and the clock tree (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) are those of
+1.0. The straps keep their widths and pitches, so the M9 supply pins keep their 21.6 um pitch along the
+smaller outline. The cell power is that of 1.1 in a smaller area. The static drop of a grid fed from all its
+M9 straps grows with the current per strap, so the 1.39% of 1.0 becomes about 1.39% x 1.23 = 1.7%, within the
+3% limit. The spare clusters (``flow/spares.tcl``) are anchored at each unit's cells, wherever the placer puts
+them, so the 13 clusters of 15 cells follow the new placement.
+
 Throughput
 ==========
 

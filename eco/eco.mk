@@ -82,7 +82,7 @@ eco-layout: eco-patch
 .PHONY: eco-check-floorplan
 
 eco-check-floorplan: eco-layout
-	CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/naxos_gemv.def) CHECK_CONFIG=$(abspath flow/config.mk) \
+	CHECK_DEF=$(abspath $(ECO_FINAL_DIR)/naxos_gemv.def) CHECK_CONFIG="$(abspath $(FLOW_CONFIG_FILES))" \
 	  CHECK_CHAINS=$(abspath $(ECO_FINAL_DIR)/scan_chains.txt) CHECK_ECO_RECORD=$(abspath $(ECO_FINAL_DIR)/eco_record.txt) \
 	  $(call flow_script,scripts/check_floorplan.tcl,eco_check_floorplan) LOG_DIR=$(abspath $(ECO_BUILD)/logs)
 

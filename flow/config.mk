@@ -38,6 +38,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 # The core starts 2.16 um in, so that rows and M4 tracks line up from its corner.
 export DIE_AREA = 0 0 225.72 151.20
 export CORE_AREA = 2.16 2.16 223.56 149.04
+export NAXOS_START_UTILIZATION = 56
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.16

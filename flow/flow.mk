@@ -5,6 +5,9 @@ SYNTH_SDC ?= constraints/naxos_gemv_func.sdc
 PLACED_NETLIST ?= build/flow/naxos_gemv_placed.v
 
 FLOW_BUILD = build/flow
+FLOW_CONFIG = flow/config.mk
+FLOW_CONFIG_FILES = flow/config.mk
+FLOW_FLOORPLAN = flow/floorplan.tcl
 FLOW_KEYS = $(FLOW_BUILD)/keys
 ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/naxos_gemv/base
@@ -13,7 +16,7 @@ FINAL_DIR = $(FLOW_BUILD)/final
 LAYOUT_PICTURE = $(FLOW_BUILD)/naxos_gemv.png
 
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC))
 
@@ -24,8 +27,8 @@ flow_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 # Tool settings that the layout depends on, hashed with the input files
 FLOW_SETTINGS = $(OPENROAD_EXE) $(CTS_SKEW_ARGS)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk \
-	flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG_FILES) \
+	flow/parasitics.tcl $(FLOW_FLOORPLAN) flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan $(wildcard constraints/*.sdc) flow/pins.tcl flow/scan_order.tcl flow/scan_stitch.tcl \
 	flow/spares.tcl flow/check_place.tcl flow/write_views.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_reorder.tcl
@@ -96,9 +99,15 @@ picture:
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
-	CHECK_DEF=$(abspath $(PLACED_DEF)) CHECK_CONFIG=$(abspath flow/config.mk) \
+	CHECK_DEF=$(abspath $(PLACED_DEF)) CHECK_CONFIG="$(abspath $(FLOW_CONFIG_FILES))" \
 	  CHECK_CHAINS=$(abspath $(FLOW_BUILD)/scan/scan_chains.txt) \
 	  $(call flow_script,scripts/check_floorplan.tcl,3_8_check_floorplan)
+
+.PHONY: density
+
+# Standard-cell density of the placed design against the area that the macros and their halos leave
+density: place
+	DENSITY_DEF=$(abspath $(PLACED_DEF)) $(call flow_script,scripts/cell_density.tcl,3_9_density)
 
 .PHONY: eco
 
@@ -108,7 +117,7 @@ ECO_DIR = $(FLOW_BUILD)/eco
 ECO_DB ?= $(ORFS_RESULTS)/6_final.odb
 ECO_SDC ?= $(ORFS_RESULTS)/6_final.sdc
 ECO_SPEF ?= $(ORFS_RESULTS)/6_final.spef
-ECO_INPUTS = $(ECO_DB) $(ECO_SDC) $(ECO_SPEF) flow/config.mk flow/eco.tcl
+ECO_INPUTS = $(ECO_DB) $(ECO_SDC) $(ECO_SPEF) $(FLOW_CONFIG_FILES) flow/eco.tcl
 
 eco: final
 	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_DIR)/6_final.gds, \

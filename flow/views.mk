@@ -7,7 +7,7 @@ VIEWS_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEWS_SDC = $(VIEWS_DIR)/work/naxos_gemv_model.sdc
-VIEWS_INPUTS = $(FLOW_KEYS)/final flow/config.mk flow/views.tcl flow/handoff_sdc.tcl \
+VIEWS_INPUTS = $(FLOW_KEYS)/final $(FLOW_CONFIG_FILES) flow/views.tcl flow/handoff_sdc.tcl \
 	scripts/views_readback.py scripts/views_readback.tcl scripts/views_common.tcl $(wildcard constraints/*.sdc)
 VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" \
 	VIEWS_DB=$(abspath $(FINAL_DIR)/naxos_gemv.odb) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
@@ -22,7 +22,7 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Each corner's netlist session reads one mode's constraints: func at slow and shift at fast.
 define views_readback
 	$(VIEWS_PYTHON) scripts/views_readback.py --top naxos_gemv --gds $(VIEWS_DIR)/naxos_gemv.gds \
-	  --lef $(VIEWS_DIR)/naxos_gemv.lef --netlist $(VIEWS_DIR)/naxos_gemv.v --config flow/config.mk && \
+	  --lef $(VIEWS_DIR)/naxos_gemv.lef --netlist $(VIEWS_DIR)/naxos_gemv.v --config $(FLOW_CONFIG_FILES) && \
 	for pair in slow:func fast:shift; do \
 	  for part in model netlist; do \
 	    VIEWS_DIR=$(VIEWS_DIR) READBACK_TOP=naxos_gemv READBACK_CORNER=$${pair%:*} READBACK_MODE=$${pair#*:} \

@@ -1,9 +1,8 @@
 # Floorplan and scan check
 
 # Targets
-# The placed design may sit 3 points either side of the 56% starting utilization: placement repair adds
-# buffers, and more than that means the outline no longer fits the netlist.
-set target_utilization 56.0
+# The placed design may sit 3 points either side of the outline's starting utilization, which the flow
+# settings give: placement repair adds buffers, and more than that means the outline no longer fits the netlist.
 set utilization_tolerance 3.0
 set aspect_low 1.35
 set aspect_high 1.65
@@ -25,14 +24,22 @@ proc pass {message} {
 }
 
 # Read the flow settings
+# A later file overrides an earlier one, as make reads them.
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $::env(CHECK_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
+if {![dict exists $settings NAXOS_START_UTILIZATION]} {
+  puts "check_floorplan: FAIL the flow settings give no NAXOS_START_UTILIZATION"
+  exit 1
+}
+set target_utilization [dict get $settings NAXOS_START_UTILIZATION]
 
 # Read the layout
 foreach lef [concat [list $::env(TECH_LEF) $::env(SC_LEF)] $::env(ADDITIONAL_LEFS)] {

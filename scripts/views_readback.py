@@ -40,16 +40,17 @@ def note(text):
     print("readback: note  %s" % text)
 
 
-def flow_settings(config_path):
+def flow_settings(config_paths):
     settings = {}
-    with open(config_path) as config:
-        for line in config:
-            found = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for config_path in config_paths:
+        with open(config_path) as config:
+            for line in config:
+                found = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if found:
+                    settings[found.group(1)] = found.group(2)
     for name in ("DIE_AREA", "SRAM_MASTERS"):
         if name not in settings:
-            sys.exit("readback: FAIL no %s in %s" % (name, config_path))
+            sys.exit("readback: FAIL no %s in %s" % (name, " ".join(config_paths)))
     return settings
 
 
@@ -235,7 +236,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--lef", required=True)
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--config", required=True)
+parser.add_argument("--config", required=True, nargs="+", help="flow settings, each overriding the ones before it")
 arguments = parser.parse_args()
 TOP = arguments.top
 

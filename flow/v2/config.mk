@@ -1,0 +1,18 @@
+# Naxos-GEMV 2.0 layout configuration
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# Compact outline
+# The core starts 2.16 um in, as in 1.0, so that rows and M4 tracks line up from its corner.
+export DIE_AREA = 0 0 204.12 136.08
+export CORE_AREA = 2.16 2.16 201.96 133.92
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/v2/floorplan.tcl
+export NAXOS_ACT_CHANNEL = 12.96
+export NAXOS_PAIR_CHANNEL = 14.04
+export NAXOS_START_UTILIZATION = 69.3
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAIN_REPORT = $(PROJECT_DIR)/build/v2/flow/scan/scan_chains.txt
+export SPARE_CELL_REPORT = $(PROJECT_DIR)/build/v2/flow/spares/spare_cells.txt
