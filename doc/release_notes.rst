@@ -147,6 +147,10 @@ Those of 1.0 below still hold, apart from the three faults. In addition:
   record Proof of the steady slice count).
 * A core reset of one ``clk`` cycle, shorter than the interface allows, can raise ``r_valid`` over an empty
   output buffer, which then gives eight stale beats. It is outside the specification and has no test.
+* The ``[frozen]`` table of ``signoff/naxos_gemv_eco.toml`` excepts every fill cell and every spare flop by
+  pattern (``FILLER_*``, ``ECOFILL_*``, ``spare_*_flop_*``), while the ECO record names only the fill cells
+  beside F2 and three spare flops. The frozen check therefore allows more change than the ECO made. A later
+  ECO should list its exceptions as the instances that it changes.
 
 Rebuilding release 1.1
 ----------------------

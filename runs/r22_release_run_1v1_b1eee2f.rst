@@ -33,7 +33,7 @@ The rest of the target, for both releases:
 
    make equiv-final: equivalent                  (1.0 routed netlist against the 1.0 RTL)
    8 passed, 0 failed                            (1.0 own checks)
-   views: wrote 9 views into /work/rel12/build/flow/views
+   views: wrote 9 views into build/flow/views
    path report: PASS func SS, 28 kinds
    eco_patch: PASS (48 s)
    flow: final took 23 s                         (the ECO stage)
@@ -42,7 +42,7 @@ The rest of the target, for both releases:
    FIGURE loop_slack_ns 0.207
    check_floorplan: ok   13 spare clusters of 15 cells: 25 used and connected, 170 free, tied, unloaded and out of the chains
    spare report: 25 used, 170 free, written to build/eco/final/spare_cells.txt
-   views: wrote 9 views into /work/rel12/build/eco/views
+   views: wrote 9 views into build/eco/views
    handoff: the shift constraints give sign-off's timing at FF
    path report: PASS shift FF, 3 kinds
 
