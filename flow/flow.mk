@@ -103,11 +103,40 @@ check-floorplan: place
 	  CHECK_CHAINS=$(abspath $(FLOW_BUILD)/scan/scan_chains.txt) \
 	  $(call flow_script,scripts/check_floorplan.tcl,3_8_check_floorplan)
 
-.PHONY: density
+.PHONY: grt trial-report congestion-picture density
+
+# Global route of a trial, judged before detailed routing
+grt: cts
+	$(call flow_stage,grt,$(FLOW_KEYS)/cts,$(ORFS_RESULTS)/5_1_grt.odb, \
+	  $(ORFS_MAKE) do-5_1_grt)
+
+# Setup at SS, hold at FF, the loop and the worst paths at placement and at global route, and the overflow
+TRIAL_DIR = $(FLOW_BUILD)/trial
+
+trial-report: grt density
+	@mkdir -p $(TRIAL_DIR)
+	for stage in 3_place 5_1_grt; do \
+	  TRIAL_STAGE=$$stage TRIAL_LOOP_PATHS=$(abspath scripts/loop_paths.tcl) \
+	    TRIAL_DEF=$$([ $$stage = 5_1_grt ] && echo $(abspath $(TRIAL_DIR)/5_1_grt.def)) \
+	    $(call flow_script,flow/trial_report.tcl,trial_$$stage) LOG_DIR=$(abspath $(TRIAL_DIR)) || exit 1; \
+	done
+	grep -h -E 'Total|overflow' $(ORFS_WORK)/logs/asap7/naxos_gemv/base/5_1_grt.log | tail -n 12 | tee $(TRIAL_DIR)/overflow.txt
+	grep -h '^FIGURE' $(TRIAL_DIR)/trial_3_place.log | sed 's/^FIGURE /place /' > $(TRIAL_DIR)/figures.txt
+	grep -h '^FIGURE' $(TRIAL_DIR)/trial_5_1_grt.log | sed 's/^FIGURE /grt /' >> $(TRIAL_DIR)/figures.txt
+	grep -h '^FIGURE' $(FLOW_BUILD)/3_9_density.log | sed 's/^FIGURE /place /' >> $(TRIAL_DIR)/figures.txt
+	cat $(TRIAL_DIR)/figures.txt
+
+# Congestion map of the trial's global route
+# The open OpenROAD routes the DEF again globally, with the flow's layer settings, because only it can draw.
+congestion-picture:
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(TRIAL_DIR)/5_1_grt.def CONGESTION_PICTURE=$(TRIAL_DIR)/congestion.png \
+	  openroad -exit -no_splash -no_init flow/congestion_picture.tcl
+
 
 # Standard-cell density of the placed design against the area that the macros and their halos leave
 density: place
-	DENSITY_DEF=$(abspath $(PLACED_DEF)) $(call flow_script,scripts/cell_density.tcl,3_9_density)
+	DENSITY_DEF=$(abspath $(PLACED_DEF)) $(call flow_script,scripts/cell_density.tcl,3_9_density) \
+	  LOG_DIR=$(abspath $(FLOW_BUILD))
 
 .PHONY: eco
 

@@ -79,19 +79,6 @@ if {[llength $untimed] > 0} {
   fail "no slow Liberty for [join $untimed {, }]"
 }
 
-# Find the scoreboard's registers
-set registers {}
-foreach cell [all_registers -cells] {
-  set name [get_full_name $cell]
-  if {[regexp {^u_scoreboard[./]} $name] && ![string match ICG* [get_property $cell ref_name]]} {
-    lappend registers $cell
-  }
-}
-puts "loop slack: [llength $registers] registers in u_scoreboard"
-if {[llength $registers] == 0} {
-  fail "no register of u_scoreboard in $def_file"
-}
-
 # Read the parasitics with the file's own divider
 proc read_parasitics {path} {
   set divider /
@@ -120,46 +107,13 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 read_parasitics $spef_file
 
-# Collect their functional data pins
-set data_pins {}
-foreach pin [get_pins -of_objects $registers] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend data_pins $pin
-  }
+# Find the worst setup path out of the scoreboard and into it
+source [file join [file dirname [info script]] loop_paths.tcl]
+set worst_path [worst_loop_path]
+if {$worst_path eq ""} {
+  fail "no constrained path starts or ends at a scoreboard register in $def_file"
 }
-
-# Find the worst setup path out of them and into them
-# Chain hops into SI pins are shift paths and are left out, so the figure is the functional loop's.
-set worst ""
-set worst_start ""
-set worst_end ""
-foreach {label options} [list "out of" [list -from $registers] "into" [list -to $data_pins]] {
-  set found ""
-  foreach path_end [find_timing_paths {*}$options -path_delay max -group_path_count 1000 \
-                      -endpoint_path_count 1 -sort_by_slack] {
-    if {![string match */SI [get_full_name [$path_end pin]]]} {
-      set found $path_end
-      break
-    }
-  }
-  if {$found eq ""} {
-    puts "loop slack: no constrained path $label the scoreboard"
-    continue
-  }
-  set slack_ns [expr {[$found slack] * 1e9}]
-  set start_pin [[[$found path] start_path] pin]
-  set end_pin [$found pin]
-  puts [format "loop slack: worst path %s the scoreboard %.3f ns, %s to %s" $label $slack_ns \
-    [get_full_name $start_pin] [get_full_name $end_pin]]
-  if {$worst eq "" || $slack_ns < $worst} {
-    set worst $slack_ns
-    set worst_start $start_pin
-    set worst_end $end_pin
-  }
-}
-if {$worst eq ""} {
-  fail "no constrained path starts or ends at a scoreboard register"
-}
+lassign $worst_path worst worst_start worst_end
 
 # Print the worst path in full
 report_checks -from $worst_start -to $worst_end -path_delay max -fields {slew capacitance fanout} -digits 3
