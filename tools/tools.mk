@@ -83,11 +83,15 @@ endef
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-synth,$(SYNTH_NETLIST))
 
+# Each level that shares a synthesized netlist gives its own folders.
+EQUIV_PLACED_DIR ?= $(SYNTH_DIR)/eqcheck-placed
+EQUIV_FINAL_DIR ?= $(SYNTH_DIR)/eqcheck-final
+
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-placed,$(PLACED_NETLIST))
+	$(call run_eqcheck,$(EQUIV_PLACED_DIR),$(PLACED_NETLIST))
 
 equiv-final: $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(SYNTH_DIR)/eqcheck-final,$(FINAL_DIR)/naxos_gemv.v)
+	$(call run_eqcheck,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/naxos_gemv.v)
 
 # Cell models without delays for gate-level simulation
 cell-models: $(CELL_MODELS)
