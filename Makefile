@@ -24,9 +24,10 @@ include flow/v2/v2.mk
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks, for 1.0"
-	@echo "                 and for 1.1, the ECO on the 1.0 layout"
+	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks, for 1.0,"
+	@echo "                 for 1.1, the ECO on the 1.0 layout, and for 2.0, the 1.1 RTL in the compact outline"
 	@echo "make eco-signoff apply the 1.1 ECO to the routed 1.0 layout and sign it off"
+	@echo "make v2-signoff  lay out 2.0 and sign it off (v2-place, v2-trial-report and the other v2- stages step by step)"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), each read back"
 	@echo "make views-check hand-off constraints and timing models against sign-off"
 	@echo "make path-report worst paths of each kind, with sign-off's parasitics"
@@ -57,12 +58,27 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Full sign-off from a clean checkout
-# Each part runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS takes
+# The layouts of 1.0, 1.1 and 2.0 are built one after another, because 1.1 and 2.0 share the patched sources and
+# their synthesis. The three sign-off runs and their own checks then go side by side, each with a third of the
+# cores. Each part runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS takes
 # --release for the release bars, or --record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVEL_JOBS ?= 5
 
 signoff: final
-	$(MAKE) --no-print-directory -k signoff-run equiv-final own-checks views views-check path-report eco-signoff
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-layout || failed=1; \
+	$(MAKE) --no-print-directory v2-final || failed=1; \
+	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(ECO_SYNTH_DIR) || failed=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=line signoff-1v0 eco-signoff v2-signoff V2_SOURCES= \
+	  SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) || failed=1; \
+	test $$failed -eq 0
+
+# Sign-off of 1.0 and its own checks, one after another
+.PHONY: signoff-1v0
+
+signoff-1v0:
+	$(MAKE) --no-print-directory -j1 -k signoff-run equiv-final own-checks views views-check path-report
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff-run.log

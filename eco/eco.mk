@@ -101,7 +101,7 @@ ECO_VIEWS = FLOW_BUILD=$(ECO_BUILD) FINAL_DIR=$(ECO_FINAL_DIR) ORFS_RESULTS=$(ab
 .PHONY: eco-signoff eco-signoff-run eco-equiv eco-own-checks eco-views eco-views-check eco-path-report
 
 eco-signoff: eco-layout
-	$(MAKE) --no-print-directory -k eco-signoff-run eco-equiv eco-own-checks eco-check-floorplan eco-spare-report eco-views \
+	$(MAKE) --no-print-directory -j1 -k eco-signoff-run eco-equiv eco-own-checks eco-check-floorplan eco-spare-report eco-views \
 	  eco-views-check eco-path-report
 
 eco-signoff-run:
