@@ -301,3 +301,85 @@ mid-job followed by a core reset with STATUS read after it. Each case failed on 
 fixes (run record Testbench cases for faults F1 to F3). The crossing check passes on the new synchronizer, and
 its two flops come from one ``clk`` cluster. Not covered by a test: an event inside the longer discard window,
 where either outcome is allowed, and the two resets overlapping in F3.
+
+Review of the 2.0 floorplan
+===========================
+
+Release 2.0 puts the 1.1 design into a smaller outline, so its floorplan was reviewed before any trial, by
+reading the specification's section Compact floorplan (release 2.0), the macro placement script and the grid,
+pin and clock scripts, and by hand calculation from the macro and technology LEFs. No flow step was run for
+the review. Each fault below was fixed in the plan before the first trial, and the run named in the last
+column covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The second and third trial outlines (dies 133.92 and 131.76 um high) put A0's read band below the top
+       of the merge block (84.29 and 82.13 um against 86.16 um), so the macro script stops (FLW 905). The
+       height bound of 125.1 um counted only the pin gap.
+     - serious
+     - The core must be at least 131.04 um high, so every trial die is 135.36 um high and only its width
+       changes (204.12, 200.88 and 197.64 um).
+     - Compact outline trials, each trial's floorplan
+   * - C2
+     - No die of 29,000 um2 or less can start at 56% utilization. The largest core in such a die at an
+       aspect of 1.4 to 1.6 starts at 66.3%, and the plan said that every target stays.
+     - serious
+     - The plan states the exception: 2.0 takes its starting utilization from its outline, and the
+       floorplan check holds the placed design to that figure. 1.0 and 1.1 keep the 56% rule.
+     - the floorplan check of each trial and of the released layout
+   * - C3
+     - Channel capacities counted the straps as 10% of M5 and M7 and left out the global router's 25%
+       adjustment. The M5 strap pairs block 25% of M5, so the capacity at global route is 22 tracks per um,
+       not 32.9. The net list also left out the 128-bit staging bus, which reaches all four macros through
+       both pair channels, and the reducer's result path to the east pins. A pair channel then carries 384
+       wires against about 400 tracks, and the worst cut over the merge block up to 650 against 717.
+     - minor
+     - The table counts tracks at global route and names these nets. The wires can also run over the macros
+       beside a channel on M5 and M7. Each trial's global route and congestion map decide.
+     - Compact outline trials, global route of each trial
+   * - C4
+     - The pair channels hold 1,636 um2 of rows, against 3,440 um2 of reducer, scoreboard and merge logic,
+       and in 1.0 the scoreboard state sat above the merge block, so the argument that both ends of the loop
+       lie in the pair channels did not hold.
+     - minor
+     - The plan puts most of the reducer, the output buffer and the scoreboard state above the merge block,
+       and each trial reads the loop slack at placement.
+     - Compact outline trials, loop slack of each trial
+   * - C5
+     - A placer target density of 0.60 is below the uniform density of the tighter trials (about 63% at the
+       third), where the placer stops.
+     - minor
+     - Each trial sets the target a few points above its uniform density.
+     - Compact outline trials
+   * - C6
+     - "No global-route overflow" would reject the 1.0 layout, whose global route ended with 38 edges over
+       the adjusted capacity, all with free tracks, and which routed clean.
+     - minor
+     - A trial must leave no edge short of tracks and no more than 38 edges over the adjusted capacity.
+     - Compact outline trials
+   * - C7
+     - bank0 and A0 stand on the same row, so their read buses lie on the same 256 M4 tracks, not in bands
+       of their own.
+     - minor
+     - The table counts both buses against one band, with 148 free M6 tracks for the part where they
+       overlap, as in 1.0.
+     - global route of each trial
+   * - C8
+     - The centre-channel check tested the width before snapping (21.06 um for 20.97 um).
+     - minor
+     - The check measures merge0's snapped position.
+     - each trial's floorplan log
+
+The review also worked and found sound the macro positions of every trial, their free area, density and
+starting utilization, the pin counts (286 west, 268 east, 102 north) against the 33.4 um gaps, the port
+budgets (``r_ready`` to the output buffer spans 72 to 124 um, against about 150 um in 1.0), the weight path
+across the centre channel, and the static drop, which stays within 3% even if the 1.0 drop of 1.39% grows
+with the cell density.

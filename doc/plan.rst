@@ -1069,8 +1069,9 @@ Compact floorplan (release 2.0)
 ===============================
 
 Release 2.0 is the 1.1 design, with four lanes and the same ten macros, in a smaller outline. The function,
-the ports, the clocks and every target of the specification stay as they are. Only the outline, the macro
-positions, the pin positions and the figures that follow from them change. The 1.0 floorplan above stays the
+the ports, the clocks and every target of the specification stay as they are, with one exception: the
+outline is no longer sized from a 56% starting utilization. Only the outline, the macro positions, the pin
+positions and the figures that follow from them change. The 1.0 floorplan above stays the
 floorplan of releases 1.0 and 1.1. The trials that decided the 2.0 outline are in the run record Compact
 outline trials.
 
@@ -1128,30 +1129,41 @@ divided by the density that routing allows. At the 1.0 density (41% of the free 
 density of 60% to 72% of the free area gives a core of 24,600 to 26,600 um2, and a die of 26,000 to 28,000
 um2 with the 2.16 um ring. The trials find the density at which the design still routes and closes timing.
 
+A 56% start cannot be kept in a die of 29,000 um2 or less. The largest core in such a die at an aspect of 1.4
+to 1.6 is about 197.2 x 139.6 um (27,526 um2), which the macros, the synthesized cells and the scan swap fill
+to (11,966 + 5,581 + 703) / 27,526 = 66.3% at the start. A 56% start needs a core of 32,589 um2, the 1.0
+outline. Release 2.0 therefore takes its starting utilization from the chosen outline, and the floorplan
+check holds the placed design to that figure. The 1.0 and 1.1 outline stays sized from 56%.
+
 Outline limits from the data flow
 ---------------------------------
 
 The macro columns set a lower bound on each side, below which the outline cannot hold the data flow at any
 density.
 
-* Height. The west edge carries the 286 weight-stream pins between the two banks, and the east edge the 268
-  activation and result pins between A0 and A1. At one pin on every other M4 track (0.096 um) 286 pins take
-  27.5 um, plus 2 um at each macro corner. The two 46.8 um banks and that gap give a core at least 125.1 um
-  high. The two scale macros (11.2 um each, 28.9 um with one halo below, between and above them) fit in the
-  same gap.
+* Height. The merge block stands on the core's lower edge (below, Macro arrangement), so its top is at 86.16
+  um, and A0's read band, which starts 0.048 um above A0's lower edge, must clear it. A0 stands on the rows of
+  bank0, on the highest 2.16 um row that fits, so that row must be at 86.40 um or above, and the core must be
+  at least 86.40 + 46.8 - 2.16 = 131.04 um high. Every die in the trials is therefore 135.36 um high, and only
+  the width changes. The pins also fit at that height. The west edge carries the 286 weight-stream pins
+  between the two banks, and the east edge the 268 activation and result pins between A0 and A1. At one pin on
+  every other M4 track (0.096 um), 286 pins take 27.5 um of the 33.4 um that the gap leaves, less 2 um at each
+  macro corner. The two scale macros (11.2 um each, 28.9 um with one halo below, between and above them) fit in
+  the same gap.
 * Width. Two 33.25 um columns (banks and activation macros), four 16.72 um merge macros with 4.32 um between
   merge1 and merge2, the activation channel (12.96 um), two pair channels (at least 12.12 um) and the centre
   channel (at least 12.96 um) give a core at least 187.9 um wide.
 
-The bound is thus a core of 187.9 x 125.3 um, a die of about 24,900 um2. There the free area would be about
-9,200 um2, and the cells would fill 79% of it. The outline is therefore set by the density at which the
-design still routes, within the macro bounds.
+The bound is thus a core of 187.9 x 131.04 um, a die of about 26,000 um2 at an aspect of 1.42. There the free
+area would be about 10,200 um2, and the cells would fill 71% of it. Within these bounds the width is set by
+the density at which the design still routes.
 
-Three outlines near 3:2 are tried, from the loosest to the tightest, each on the 2.16 um grid in height and the
-0.054 um site grid in width. The free area is the core less the macros and their halos, and the density is the
-routed estimate of 7,290 um2 over it. The starting utilization counts the macros, the synthesized cells and
-the scan swap (11,966 + 5,581 + 703 um2) over the core, and is the figure that the floorplan check holds the
-placed design to, within 3 points.
+Three widths are tried, from the loosest to the tightest, each on the 0.054 um site grid. The free area is the
+core less the macros and their halos, and the density is the routed estimate of 7,290 um2 over it. The
+starting utilization counts the macros, the synthesized cells and the scan swap (11,966 + 5,581 + 703 um2) over
+the core, and is the figure that the floorplan check holds the placed design to, within 3 points. The placer's
+target density is set a few points above the uniform density of the 6,365 um2 of movable cells that 1.0
+placed, because the placer stops when its target is below that.
 
 .. list-table::
    :header-rows: 1
@@ -1163,27 +1175,31 @@ placed design to, within 3 points.
      - Density
      - Start utilization
      - Centre channel
-   * - 204.12 x 136.08 (27,776 um2)
-     - 199.80 x 131.76
-     - 11,817 um2
+   * - 204.12 x 135.36 (27,630 um2, aspect 1.51)
+     - 199.80 x 131.04
+     - 11,720 um2
      - 62%
-     - 69.3%
+     - 69.7%
      - 20.97 um
-   * - 200.88 x 133.92 (26,902 um2)
-     - 196.56 x 129.60
-     - 10,965 um2
-     - 66%
-     - 71.6%
+   * - 200.88 x 135.36 (27,191 um2, aspect 1.48)
+     - 196.56 x 131.04
+     - 11,300 um2
+     - 65%
+     - 70.9%
      - 17.73 um
-   * - 197.64 x 131.76 (26,041 um2)
-     - 193.32 x 127.44
-     - 10,132 um2
-     - 72%
-     - 74.1%
+   * - 197.64 x 135.36 (26,753 um2, aspect 1.46)
+     - 193.32 x 131.04
+     - 10,880 um2
+     - 67%
+     - 72.0%
      - 14.49 um
 
-A trial is judged at placement and global route. It must place with no global-route overflow and with setup at
-SS, with scan flops, clock gates, OCV and uncertainty, within 5% of the period (-50 ps). Only then is it routed.
+A trial is judged at placement and global route. It must place with setup at SS, with scan flops, clock gates,
+OCV and uncertainty, within 5% of the period (-50 ps), and its global route must leave no gcell edge short of
+tracks. The global router also counts edges over the capacity that its 25% layer adjustment leaves. The 1.0
+layout ended global route with 38 such edges, all with free tracks, and routed with no violation, so a trial
+may go on to detailed routing with no more than that. The loop slack and the worst reducer path are read at
+each trial's placement, because the reducer no longer fits the pair channels (below).
 
 Macro arrangement
 -----------------
@@ -1204,7 +1220,8 @@ arrangements were weighed:
 
 In 2.0 the merge block therefore stands on the south edge of the core, between the centre channel and the
 activation channel. A0's read bus runs west above it on M4, and A1's read bus crosses it on M6, the only free
-horizontal layer over a macro. The lanes, the block scalers and the row accumulator fill the strip above the
+horizontal layer over a macro. The orientations stay R0 and MY, so every read band lies at the lower edge of
+its macro. The lanes, the block scalers and the row accumulator fill the strip above the
 merge block, the part of the centre channel beside it and the space between the banks. ``flow/v2/floorplan.tcl``
 computes every position from the core outline and the channel widths below, and stops if the centre channel,
 the scale macros or A0's read band do not fit.
@@ -1243,46 +1260,56 @@ Channels and tracks
 -------------------
 
 Halos are placement keep-outs only, so their tracks count for routing. A channel's vertical capacity is that
-of M5 and M7 (36.5 tracks per um), less 10% for the straps. M3 is left to the cells.
+of M5 and M7 at global route. The M5 straps come in pairs every 2.7 um and block 25% of M5, the M7 pairs block
+12% of M7, and the global router keeps back a further 25% of every layer, which leaves 22 vertical tracks per
+um. M3 over the halos adds about 90 tracks to a channel. Over a macro, which blocks M1 to M4, the same 22
+tracks per um run on M5 and M7, and M6 gives 8.5 horizontal tracks per um. The counts below are for the
+widest trial.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 34 30
+   :widths: 22 11 37 30
 
    * - Channel
      - Width
      - Nets that cross it
-     - Tracks
+     - Tracks at global route
    * - activation channel (merge3 to A0 and A1)
-     - 12.96 um
-     - 256 write-data wires of each A macro turning to its M4 band, A1's 256 read wires rising to M6, about
-       five hold buffers per A input
-     - 426 vertical tracks, against 256 turning wires. The read wires need only vias there. The hold buffers
-       take 4.1 um of the 8.64 um that the halos leave.
+     - 12.98 um
+     - the 256 write-data wires of one A macro turning to its M4 band, or, lower down, those of A1's 256 read
+       wires that the three M6 strap pairs over its read band push onto M5 (at least 126), and about five hold
+       buffers per A input
+     - about 375, against 256 at the worst cut. The write data can also run over the A macros (about 730
+       tracks). The hold buffers take 4.1 um of the 8.66 um that the halos leave.
    * - pair channels (merge0 to merge1, merge2 to merge3)
-     - 14.04 um
-     - 128 read and 128 write pins of each facing macro, which leave on M4 at their own 0.288 um pitch and
-       need no turn. The read data of both macros runs along the channel to its two adders.
-     - 461 vertical tracks, against 256 read wires. The pins fit one in six M4 tracks.
+     - 14.06 um
+     - 128 read and 128 write pins of each facing macro, which leave on M4 at their own 0.288 um pitch. The
+       256 read wires run north to the reducer's adders, and the 128-bit staging register, which drives the
+       write data of all four macros, runs south to the write pins.
+     - about 400 in the channel and 368 over each macro beside it, against 384 where read and staging wires
+       run side by side
    * - centre channel (banks to merge0)
      - the rest of the width, at least 12.96 um
      - bank1's 256 read wires turning north to the lanes, and the write data from ingress to the banks
-     - at least 426 vertical tracks, against 256. The write data also runs over the banks on M5 and M7.
+     - about 555 at 20.97 um and 400 at 14.49 um, against 256. The write data also runs over the banks.
    * - over the merge block
      - 84 um high
-     - A1's 256 read wires, about 140 activation port and loader wires, and the 512 staging bits that reach
-       the pair channels from the north
-     - 1,150 M6 tracks against about 400 horizontal wires. The staging bits come down the pair channels.
+     - A1's 256 read wires, and any wires from the reducer's output to the result registers at the east pins
+       (128) and from the activation pins to the loader (about 140) that the placer leaves crossing
+     - 717 M6 tracks, against 256 to about 650
    * - above the merge block
      - the rest of the height
-     - A0's and bank0's 256 read wires on M4 in their own 12.24 um bands, the lanes' and accumulators'
-       local wiring
-     - M2, M4 and M6 outside the two bands
+     - A0's and bank0's read buses, which lie on the same 256 M4 tracks because both macros stand on the same
+       row, and the lanes', accumulators' and reducer's own wiring
+     - Where the two read buses overlap, one moves to M6, which has 148 free tracks in that band. The 1.0
+       layout had the same overlap and routed.
 
-The scoreboard loop runs from the landing at the merge buffer's write side, in the pair channels, to the
-retirement at the reducer's read side, also in the pair channels. The two pair channels lie about 52 um apart
-centre to centre, against 56 um in 1.0, so the loop's wire does not grow. The 1.0 loop kept 208 ps of slack
-with 6 ps of wire.
+The pair channels hold 818 um2 of rows each, against 3,440 um2 of reducer, scoreboard and merge logic, so
+most of the reducer, the output buffer and the scoreboard state go into the strip above the merge block, as
+the scoreboard already did in 1.0. The scoreboard loop runs from the landing at the merge buffer's write side
+to the retirement at the reducer's read side, so its length follows the placement of both. The 1.0 loop kept
+208 ps of slack with 6 ps of wire. At about 0.4 ps per um, another 100 um of wire would still leave over 150
+ps, and each trial reads the loop's slack at placement.
 
 Pins
 ----
@@ -1320,10 +1347,11 @@ Power grid and clock tree
 -------------------------
 
 The grid (``flow/pdn.tcl``) and the clock tree (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) are those of
-1.0. The straps keep their widths and pitches, so the M9 supply pins keep their 21.6 um pitch along the
-smaller outline. The cell power is that of 1.1 in a smaller area. The static drop of a grid fed from all its
-M9 straps grows with the current per strap, so the 1.39% of 1.0 becomes about 1.39% x 1.23 = 1.7%, within the
-3% limit. The spare clusters (``flow/spares.tcl``) are anchored at each unit's cells, wherever the placer puts
+1.0. The straps keep their widths and pitches, so the M9 supply pins keep their 21.6 um pitch, 10 straps a net
+along the smaller outline against 11. In 1.0 the worst rails (9.70 mV on VSS and 9.04 mV on VDD, 1.39%) lie at
+the two scale macros, and the worst standard cell drops 4.5 mV (0.64%). The cell power of 1.1 in a smaller
+area raises the current under each strap. Even if the whole 1.39% grew with the cell density of the free area
+(x 1.51 at the tightest trial), the drop would be 2.1%, within the 3% limit. The spare clusters (``flow/spares.tcl``) are anchored at each unit's cells, wherever the placer puts
 them, so the 13 clusters of 15 cells follow the new placement.
 
 Throughput

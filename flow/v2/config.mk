@@ -4,13 +4,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # Compact outline
 # The core starts 2.16 um in, as in 1.0, so that rows and M4 tracks line up from its corner.
-export DIE_AREA = 0 0 204.12 136.08
-export CORE_AREA = 2.16 2.16 201.96 133.92
+export DIE_AREA = 0 0 204.12 135.36
+export CORE_AREA = 2.16 2.16 201.96 133.20
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/v2/floorplan.tcl
 export NAXOS_ACT_CHANNEL = 12.96
 export NAXOS_PAIR_CHANNEL = 14.04
-export NAXOS_START_UTILIZATION = 69.3
+export NAXOS_START_UTILIZATION = 69.7
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -29,20 +29,14 @@ set site_width 0.054
 set macro_row 2.16
 
 # Channel widths between macro edges, halos included
-# The activation channel takes the 256 write-data wires of each A macro turning to its M4 band and the hold
-# buffers of its inputs. A pair channel takes the 128 read and 128 write pins of each merge macro, which
-# leave on M4 at their own 0.288 um pitch, and about half of the reducer. The centre channel between the
-# banks and merge0 gets what is left, and must at least let the bank read bands turn.
+# The activation channel takes the 256 write-data wires of each A macro turning to its M4 band, A1's read wires
+# that leave the band on M5 and the hold buffers of the A inputs. A pair channel takes the 128 read and 128
+# write pins of each merge macro, which leave on M4 at their own 0.288 um pitch, and the first stages behind
+# them; the rest of the reducer goes above the merge block. The centre channel between the banks and merge0
+# gets what is left, and must at least let the bank read bands turn.
 set act_channel [expr {double($::env(NAXOS_ACT_CHANNEL))}]
 set pair_channel [expr {double($::env(NAXOS_PAIR_CHANNEL))}]
 set centre_minimum 12.96
-set centre_channel [expr {$core_x1 - $core_x0 - 2 * $bank_width - 4 * $merge_width - 2 * $halo \
-  - $act_channel - 2 * $pair_channel}]
-puts [format "floorplan: centre %.2f um, pair channels %.2f um, activation channel %.2f um" \
-  $centre_channel $pair_channel $act_channel]
-if {$centre_channel < $centre_minimum} {
-  utl::error FLW 903 [format "the centre channel of %.2f um is below %.2f um" $centre_channel $centre_minimum]
-}
 
 # Weight banks on the west edge
 # Mirrored so that the pin edges face east. The scale macros sit on the banks' pin line in the gap between
@@ -74,6 +68,12 @@ set merge2_x [snap [expr {$merge3_x - $pair_channel - $merge_width}] $core_x0 $s
 set merge1_x [snap [expr {$merge2_x - 2 * $halo - $merge_width}] $core_x0 $site_width]
 set merge0_x [snap [expr {$merge1_x - $pair_channel - $merge_width}] $core_x0 $site_width]
 set merge_y $core_y0
+set centre_channel [expr {$merge0_x - $core_x0 - $bank_width}]
+puts [format "floorplan: centre %.2f um, pair channels %.2f um, activation channel %.2f um" \
+  $centre_channel [expr {$merge1_x - $merge0_x - $merge_width}] [expr {$act_x - $merge3_x - $merge_width}]]
+if {$centre_channel < $centre_minimum} {
+  utl::error FLW 903 [format "the centre channel of %.2f um is below %.2f um" $centre_channel $centre_minimum]
+}
 if {$merge_y + $merge_height > $bank0_y + [pin_band_bottom $act0 rd_out]} {
   utl::error FLW 905 "the merge block reaches the read band of A0"
 }
