@@ -9,19 +9,20 @@ foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7
 }
 read_def $::env(CONGESTION_DEF)
 
-# Route globally with the flow's layers and adjustment
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose
+# Read the gcells that global route left over their adjusted capacity
+# The router's report has the format of a detailed router's DRC report, so it loads as a marker category.
+set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "global route overflow" $::env(CONGESTION_REPORT)]
+puts "flow: [$category getMarkerCount] gcells over their adjusted capacity"
 
-# Draw the congestion over the macros, with the scale bar
-proc draw_congestion {} {
+# Draw the cells, the macros and the overflowing gcells as markers
+proc draw_congestion {category} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::select_marker_category $category
   gui::fit
   save_image -width 900 $::env(CONGESTION_PICTURE)
 }
-gui::show draw_congestion false
+gui::show [list draw_congestion $category] false
 puts "flow: wrote $::env(CONGESTION_PICTURE)"

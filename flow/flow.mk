@@ -8,6 +8,7 @@ FLOW_BUILD = build/flow
 FLOW_CONFIG = flow/config.mk
 FLOW_CONFIG_FILES = flow/config.mk
 FLOW_FLOORPLAN = flow/floorplan.tcl
+FLOW_EXTRA_INPUTS =
 FLOW_KEYS = $(FLOW_BUILD)/keys
 ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/naxos_gemv/base
@@ -28,7 +29,7 @@ flow_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 FLOW_SETTINGS = $(OPENROAD_EXE) $(CTS_SKEW_ARGS)
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG_FILES) \
-	flow/parasitics.tcl $(FLOW_FLOORPLAN) flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl
+	flow/parasitics.tcl $(FLOW_FLOORPLAN) flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_EXTRA_INPUTS)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan $(wildcard constraints/*.sdc) flow/pins.tcl flow/scan_order.tcl flow/scan_stitch.tcl \
 	flow/spares.tcl flow/check_place.tcl flow/write_views.tcl
 CTS_INPUTS = $(FLOW_KEYS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_reorder.tcl
@@ -91,7 +92,7 @@ final: route
 # Picture of the latest layout
 # The open OpenROAD draws it, since the router's own build has no drawing.
 picture:
-	@def=$$(ls -t $(FINAL_DIR)/naxos_gemv.def $(PLACED_DEF) 2>/dev/null | head -n 1); \
+	@def=$$(ls -t $(FINAL_DIR)/naxos_gemv.def $(PLACED_DEF) 2>/dev/null | head -n 1 || true); \
 	if [ -z "$$def" ]; then echo "flow: no layout to draw, run make place first"; exit 1; fi; \
 	echo "flow: drawing $$def"; \
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$def LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
@@ -120,17 +121,19 @@ trial-report: grt density
 	    TRIAL_DEF=$$([ $$stage = 5_1_grt ] && echo $(abspath $(TRIAL_DIR)/5_1_grt.def)) \
 	    $(call flow_script,flow/trial_report.tcl,trial_$$stage) LOG_DIR=$(abspath $(TRIAL_DIR)) || exit 1; \
 	done
-	grep -h -E 'Total|overflow' $(ORFS_WORK)/logs/asap7/naxos_gemv/base/5_1_grt.log | tail -n 12 | tee $(TRIAL_DIR)/overflow.txt
+	grep -h -E 'GRT-9038|GRT-9010|GRT-9011|^Total ' $(ORFS_WORK)/logs/asap7/naxos_gemv/base/5_1_grt.log | tail -n 8 \
+	  | tee $(TRIAL_DIR)/overflow.txt
+	cp $(ORFS_WORK)/reports/asap7/naxos_gemv/base/congestion.rpt $(TRIAL_DIR)/congestion.rpt
 	grep -h '^FIGURE' $(TRIAL_DIR)/trial_3_place.log | sed 's/^FIGURE /place /' > $(TRIAL_DIR)/figures.txt
 	grep -h '^FIGURE' $(TRIAL_DIR)/trial_5_1_grt.log | sed 's/^FIGURE /grt /' >> $(TRIAL_DIR)/figures.txt
 	grep -h '^FIGURE' $(FLOW_BUILD)/3_9_density.log | sed 's/^FIGURE /place /' >> $(TRIAL_DIR)/figures.txt
 	cat $(TRIAL_DIR)/figures.txt
 
-# Congestion map of the trial's global route
-# The open OpenROAD routes the DEF again globally, with the flow's layer settings, because only it can draw.
+# Congestion map of the trial's global route, drawn by the open OpenROAD, since the router's own build has no
+# drawing
 congestion-picture:
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(TRIAL_DIR)/5_1_grt.def CONGESTION_PICTURE=$(TRIAL_DIR)/congestion.png \
-	  openroad -exit -no_splash -no_init flow/congestion_picture.tcl
+	  CONGESTION_REPORT=$(TRIAL_DIR)/congestion.rpt openroad -exit -no_splash -no_init flow/congestion_picture.tcl
 
 
 # Standard-cell density of the placed design against the area that the macros and their halos leave

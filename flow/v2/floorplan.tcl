@@ -81,3 +81,4 @@ place $merge0 $merge0_x $merge_y MY
 place $merge1 $merge1_x $merge_y R0
 place $merge2 $merge2_x $merge_y MY
 place $merge3 $merge3_x $merge_y R0
+

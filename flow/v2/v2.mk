@@ -9,6 +9,7 @@ V2_SIGNOFF_OUT = build/signoff/naxos_gemv_v2
 # The layout flow of flow/flow.mk, pointed at the patched sources, the 2.0 settings and a build folder of its own
 V2_FLOW = FLOW_BUILD=$(V2_FLOW_BUILD) FLOW_CONFIG=flow/v2/config.mk \
 	FLOW_CONFIG_FILES="flow/config.mk flow/v2/config.mk" FLOW_FLOORPLAN=flow/v2/floorplan.tcl \
+	FLOW_EXTRA_INPUTS=flow/v2/fastroute.tcl \
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) PLACED_NETLIST=$(V2_FLOW_BUILD)/naxos_gemv_placed.v \
 	SCAN_CHAIN_REPORT=$(abspath $(V2_FLOW_BUILD))/scan/scan_chains.txt \
 	SPARE_CELL_REPORT=$(abspath $(V2_FLOW_BUILD))/spares/spare_cells.txt \
