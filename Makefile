@@ -38,7 +38,7 @@ help:
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
-ci: check-tools model-selftest function eco-function place equiv-placed early check-floorplan
+ci: check-tools model-selftest function eco-function place equiv-placed early check-floorplan v2-check-floorplan
 	@echo "ci: every step passed"
 
 # Reference model against its hand-derived cases

@@ -325,8 +325,8 @@ column covers it.
        of the merge block (84.29 and 82.13 um against 86.16 um), so the macro script stops (FLW 905). The
        height bound of 125.1 um counted only the pin gap.
      - serious
-     - The core must be at least 131.04 um high, so every trial die is 135.36 um high and only its width
-       changes (204.12, 200.88 and 197.64 um).
+     - The core must be at least 131.04 um high, 131.22 um in whole rows, so every trial die is 135.54 um
+       high and only its width changes (204.12, 200.88 and 197.64 um).
      - Compact outline trials, each trial's floorplan
    * - C2
      - No die of 29,000 um2 or less can start at 56% utilization. The largest core in such a die at an

@@ -1144,8 +1144,8 @@ density.
 * Height. The merge block stands on the core's lower edge (below, Macro arrangement), so its top is at 86.16
   um, and A0's read band, which starts 0.048 um above A0's lower edge, must clear it. A0 stands on the rows of
   bank0, on the highest 2.16 um row that fits, so that row must be at 86.40 um or above, and the core must be
-  at least 86.40 + 46.8 - 2.16 = 131.04 um high. Every die in the trials is therefore 135.36 um high, and only
-  the width changes. The pins also fit at that height. The west edge carries the 286 weight-stream pins
+  at least 86.40 + 46.8 - 2.16 = 131.04 um high, or 131.22 um in whole 0.27 um rows (486). Every die in the
+  trials is therefore 135.54 um high, and only the width changes. The pins also fit at that height. The west edge carries the 286 weight-stream pins
   between the two banks, and the east edge the 268 activation and result pins between A0 and A1. At one pin on
   every other M4 track (0.096 um), 286 pins take 27.5 um of the 33.4 um that the gap leaves, less 2 um at each
   macro corner. The two scale macros (11.2 um each, 28.9 um with one halo below, between and above them) fit in
@@ -1154,7 +1154,7 @@ density.
   merge1 and merge2, the activation channel (12.96 um), two pair channels (at least 12.12 um) and the centre
   channel (at least 12.96 um) give a core at least 187.9 um wide.
 
-The bound is thus a core of 187.9 x 131.04 um, a die of about 26,000 um2 at an aspect of 1.42. There the free
+The bound is thus a core of 187.9 x 131.22 um, a die of about 26,100 um2 at an aspect of 1.42. There the free
 area would be about 10,200 um2, and the cells would fill 71% of it. Within these bounds the width is set by
 the density at which the design still routes.
 
@@ -1175,23 +1175,23 @@ placed, because the placer stops when its target is below that.
      - Density
      - Start utilization
      - Centre channel
-   * - 204.12 x 135.36 (27,630 um2, aspect 1.51)
-     - 199.80 x 131.04
-     - 11,720 um2
+   * - 204.12 x 135.54 (27,666 um2, aspect 1.51)
+     - 199.80 x 131.22
+     - 11,740 um2
      - 62%
-     - 69.7%
+     - 69.6%
      - 20.97 um
-   * - 200.88 x 135.36 (27,191 um2, aspect 1.48)
-     - 196.56 x 131.04
-     - 11,300 um2
-     - 65%
-     - 70.9%
+   * - 200.88 x 135.54 (27,227 um2, aspect 1.48)
+     - 196.56 x 131.22
+     - 11,320 um2
+     - 64%
+     - 70.8%
      - 17.73 um
-   * - 197.64 x 135.36 (26,753 um2, aspect 1.46)
-     - 193.32 x 131.04
-     - 10,880 um2
+   * - 197.64 x 135.54 (26,788 um2, aspect 1.46)
+     - 193.32 x 131.22
+     - 10,900 um2
      - 67%
-     - 72.0%
+     - 71.9%
      - 14.49 um
 
 A trial is judged at placement and global route. It must place with setup at SS, with scan flops, clock gates,
@@ -1353,6 +1353,49 @@ the two scale macros, and the worst standard cell drops 4.5 mV (0.64%). The cell
 area raises the current under each strap. Even if the whole 1.39% grew with the cell density of the free area
 (x 1.51 at the tightest trial), the drop would be 2.1%, within the 3% limit. The spare clusters (``flow/spares.tcl``) are anchored at each unit's cells, wherever the placer puts
 them, so the 13 clusters of 15 cells follow the new placement.
+
+Outcome of the trials
+---------------------
+
+The trials (run record Compact outline trials) changed three things in the plan above. The reducer did not
+fit the 14 um pair channels, and the placer pulled it east of merge3 toward the result pins, so the read data
+of merge2 and merge3 crossed merge3 on M6. The pair channels were therefore widened and the centre channel
+cut to its minimum, since it had drawn lanes 2 and 3 under the merge block's top and with them A1's read data
+across the whole block. Placement regions that hold cells in the strip act as fences in detailed placement, so
+none is used. M6 over the merge block still overflowed with the flat 25% routing reserve, and the global route
+of 2.0 reserves 15% on M5 to M7, which carry no cell pins, and 25% on M2 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Release 2.0
+   * - die
+     - 204.12 to 197.64 x 135.54 um
+     - 197.64 x 135.54 um (26,788 um2, aspect 1.458)
+   * - core
+     - 486 rows high
+     - 193.32 x 131.22 um (25,367 um2)
+   * - pair channels, centre channel, activation channel
+     - 14.04, the rest, 12.96 um
+     - 14.82, 12.97, 12.98 um
+   * - placer target density
+     - a few points above the uniform density
+     - 0.64
+   * - starting utilization, held by the floorplan check
+     - from the outline
+     - 71.9%, placed 73.1%
+   * - standard-cell density of the free area, placed
+     - 62% to 67% routed estimate
+     - 60.5%
+   * - global-route reserve
+     - 25% on every layer
+     - 25% on M2 to M4, 15% on M5 to M7
+
+The 194.40 um width, whose pair channels would be 13.14 um, overflowed on M2, M4 and M6 in the pair channels,
+so 197.64 um is the narrowest width that the trials closed at this height.
 
 Throughput
 ==========

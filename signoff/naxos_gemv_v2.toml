@@ -84,7 +84,7 @@ scheme = "synchroniser"
 from = ["u_apb_rst.sync_n"]
 reason = "the APB reset level reaches the core's error requests through its own two-flop synchronizer"
 
-# Compact outline: 204.12 x 136.08 um die
+# Compact outline: 197.64 x 135.54 um die, 26,788.1 um2
 [[goal]]
 figure = "die_area_um2"
-max = 27777
+max = 26789
