@@ -12,7 +12,8 @@ The figures here come from the released layout, whose sign-off runs are named be
 of a clean checkout is the same each time, so ``make signoff`` and ``make views`` give you the same block.
 Release 1.1 is an ECO on the 1.0 layout with the same outline, pins and clock tree, so everything below holds
 for both releases unless it names one. You take the views of 1.1 from ``make eco-views``, which writes them to
-``build/eco/views/``.
+``build/eco/views/``. Release 2.0 has the same ports and contracts in a smaller outline with new pin
+positions, which section Release 2.0 footprint gives.
 
 Placing the block
 =================
@@ -402,6 +403,81 @@ it, so the 3% budget per rail must be shared between your levels and the block's
 Paths that touch an SRAM are timed with the macros' typical-only views and twice the cell derate, so their
 slacks are estimates too. The specification's section Timing lists the worst path of each kind.
 
+Release 2.0 footprint
+=====================
+
+Release 2.0 is the 1.1 design in a smaller outline. Its ports, pin layers and edges, clocks, resets, port
+contracts, scan chains and function are those of 1.1, but the outline and every pin position change, so you
+place it anew. Its views come from ``make v2-views``, which writes them to ``build/v2/flow/views/`` and reads
+each one back, and ``make v2-views-check`` holds them to its sign-off.
+
+The block is a rectangle of 197.64 x 135.54 um (26,788 um2) with its origin at the lower left corner, on the
+same 2.16 um grid as 1.0. Place it in R0. Its M9 ``VDD`` and ``VSS`` straps run across the full height at the
+same 21.6 um pitch as in 1.0, and its LEF again obstructs M1 to M9 over the whole outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 10 42
+
+   * - Edge
+     - Ports
+     - Pins
+     - Where
+   * - west
+     - ``w_*`` (weight stream)
+     - 286
+     - M4, y 52.62 to 84.40 um, between the two weight banks
+   * - east
+     - ``a_*`` (activation), ``r_*`` (result)
+     - 268
+     - M4, y 50.99 to 84.40 um, between the two activation macros
+   * - north
+     - ``clk``
+     - 1
+     - M5, x 93.90 um, 4.9 um west of the middle of the edge
+   * - north
+     - ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - 101
+     - M5, x 0.78 to 196.81 um
+
+The scan chains hold the same 9,653 flops in the same split by clock: chains 0 to 6 hold 1,365 or 1,366
+``clk`` flops each and chain 7 the 94 ``pclk`` flops, each chain inverting once per flop. The spare cells
+are the same 13 clusters of 15 cells, all free, placed by the same rule next to their units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure of 2.0
+     - Value
+     - Run
+   * - scoreboard loop, worst setup slack at SS
+     - +219 ps
+     - Sign-off of 2.0, 6078024, own check
+   * - workload throughput, tiles in random order
+     - 96.3% of one tile per 64 cycles
+     - Sign-off of 2.0, 6078024
+   * - worst setup slack at SS, ``func`` / ``shift``
+     - +50.5 ps / +697.7 ps
+     - Sign-off of 2.0, 6078024
+   * - worst hold slack at FF
+     - +7.7 ps
+     - Sign-off of 2.0, 6078024
+   * - power at the workload, 1.0 GHz (estimate)
+     - 75.1 mW, of which 54.0 mW in the macros
+     - Sign-off of 2.0, 6078024
+   * - static IR drop inside the block, worst rail (estimate)
+     - 1.60% (11.2 mV)
+     - Sign-off of 2.0, 6078024
+   * - ``clk`` insertion at SS (min, mean, max)
+     - 229.6, 240.9, 257.5 ps
+     - Sign-off of 2.0, 6078024, clock report
+   * - ``pclk`` insertion at SS (min, mean, max)
+     - 57.0, 58.9, 65.5 ps
+     - Sign-off of 2.0, 6078024, clock report
+
+The block's drop of 1.60% leaves less of the 3% budget per rail to your levels than 1.1's 1.39%.
+
 Spare cells and ECOs
 ====================
 
@@ -437,5 +513,6 @@ database, removes the wires of the touched nets, routes them again and writes a 
 Status
 ======
 
-The block is signed off and released as 1.1, an ECO on release 1.0. The release notes give the commits, the
-sign-off runs, the changes from 1.0 and the known weaknesses.
+Release 1.1, an ECO on release 1.0, is signed off and released. Release 2.0, the same design in the compact
+outline, is signed off (run record Sign-off of 2.0). The release notes give the commits, the sign-off runs, the
+changes of each release and the known weaknesses.

@@ -2,6 +2,116 @@
 Naxos-GEMV release notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1 in a compact outline: the same RTL, testbench, reference model, four lanes and ten
+macros, laid out anew in a die of 197.64 x 135.54 um (26,788 um2), 21.5% less than the 34,129 um2 of 1.1. Every
+target of the specification is held, apart from the rule that sized the 1.0 outline from a 56% starting
+utilization, which no outline of 29,000 um2 or less can keep. Chip integration places it anew, since its
+footprint and pin positions change. The figures below come from the sign-off of 2.0 (run record Sign-off of 2.0) on
+the layout of commit 6078024, which the release run rebuilds.
+
+Changes from 1.1
+----------------
+
+* Outline. The die is 197.64 x 135.54 um with a core of 193.32 x 131.22 um. The core is 486 rows high, the
+  fewest that keep A0's read band above the merge block, and the width is the smallest that the trials closed.
+* Floorplan. The merge block stands on the south edge of the core instead of between the read bands of A1
+  and A0, with pair channels of 14.82 um, a centre channel of 12.97 um and an activation channel of 12.98 um.
+  ``flow/v2/floorplan.tcl`` computes every position from the outline and these widths. The specification's
+  section Compact floorplan (release 2.0) gives the budget, the arrangement and the outcome of the trials.
+* Global route reserves 15% of M5 to M7 and 25% of M2 to M4, against 25% everywhere in 1.0, because over the
+  merge block M6 is the only horizontal layer (``flow/v2/fastroute.tcl``).
+* The placed design starts at 71.9% utilization of the core (placed 73.1%), which the floorplan check holds
+  within 3 points, against 56% in 1.0.
+* Grid, clock tree, scan stitching, spare clusters and every other flow script are those of 1.0. The grid keeps
+  its straps and pitches, and the spare clusters follow the new placement.
+* The RTL is unchanged: 2.0 synthesizes the 1.1 sources, so it shares 1.1's netlist and function checks.
+
+Trials
+------
+
+Eight trials at placement and global route decided the outline (run record Compact outline trials). At
+204.12 um the first layout overflowed on M6 over merge3, where A1's read data and the reducer's read data
+crossed the merge block. Regions that held lanes and reducer cells in place acted as fences in detailed
+placement and made it worse. Wider pair channels, taken from the centre channel, and a 15% reserve on the
+upper layers brought the overflow under the 38 edges with which 1.0 routed clean. 200.88 and 197.64 um then
+routed with no violation, and 194.40 um overflowed in its narrower pair channels. ``doc/v2_congestion.png``
+marks the gcells that stay over at 197.64 um.
+
+.. image:: v2_congestion.png
+   :width: 450
+   :alt: Placement of the 2.0 outline with the gcells that global route left over their adjusted capacity
+
+Sign-off
+--------
+
+``make v2-signoff`` signs off 2.0 with its own configuration, ``signoff/naxos_gemv_v2.toml``: the locked
+limits, the 1.1 sources, modes, crossings and own checks, and a goal of 26,789 um2 on the die area beside the
+locked one of 34,129 um2. The run record Sign-off of 2.0 gives:
+
+::
+
+   SIGNOFF PASS naxos_gemv_v2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
+checks and the floorplan check passed, and the views were written, read back and held to sign-off. No timing
+violation was left for the timing ECO stage.
+
+=============================================  ===================  ===================
+Figure                                         1.1                  2.0
+=============================================  ===================  ===================
+die                                            34,129 um2           26,788 um2
+setup slack at SS, ``func`` / ``shift``        +49.6 / +674.6 ps    +50.5 / +697.7 ps
+hold slack at FF                               +9.6 ps              +7.7 ps
+scoreboard loop, worst setup slack at SS       +207 ps              +219 ps
+workload throughput                            96.3%                96.3%
+power at the workload (estimate)               76.0 mW              75.1 mW
+static IR drop, worst rail (estimate)          1.39% (9.7 mV)       1.60% (11.2 mV)
+placed cells, cell area                        45,233, 7,288 um2    43,554, 7,115 um2
+utilization of the core                        59.6%                75.6%
+SLVT share                                     2.65% of cells       4.54% of cells
+=============================================  ===================  ===================
+
+The power of 2.0 is 75.1 mW at the workload, against 76.0 mW for 1.1, of which 54.0 mW in the macros in both.
+
+Views
+-----
+
+``make v2-views`` writes the views of 2.0 into ``build/v2/flow/views/`` and reads each one back, as for 1.0,
+and ``make v2-views-check`` holds the constraints and the timing models to the 2.0 sign-off. The files and
+their content are those of 1.0, with the 2.0 outline and pins. The integration notes give the footprint and
+the pin positions (section Release 2.0 footprint).
+
+Known weaknesses
+----------------
+
+Those of 1.1 hold, apart from the two that concern only the 1.1 ECO (F2 not metal only, the frozen table's
+pattern exceptions). In addition:
+
+* The outline does not follow the specification's rule of a 56% starting utilization. It starts at 71.9%,
+  because a die of 26,788 um2 cannot hold the macros and cells at 56%.
+* Global route reserves 15% on M5 to M7 instead of the 25% of 1.0. Detailed routing then ended with no
+  violation, but the global router still counts 9 edges over its adjusted capacity, all with free tracks.
+* A1's 256 read wires and part of the reducer's read data still cross the merge block on M6, which is the
+  most crowded part of the layout (``doc/v2_congestion.png``).
+* Hold at FF has 7.7 ps of slack after the 8 ps uncertainty, 1.9 ps less than 1.1.
+* No faults are listed in the 2.0 configuration. Its sources are those of 1.1, whose configuration keeps the
+  three withheld-fix faults.
+
+Rebuilding release 2.0
+----------------------
+
+::
+
+   mkdir -p /var/cache/naxos_build && ln -s /var/cache/naxos_build build
+   make v2-signoff
+
+This lays out 2.0 from the patched sources and signs it off. ``make signoff`` does the same for 1.0, 1.1 and
+2.0 in one run. ``make v2-trial-report`` reruns a trial at placement and global route, and
+``make v2-congestion-picture`` draws its global route's overflow.
+
 Release 1.1
 ===========
 

@@ -9,9 +9,12 @@ the merge block, and narrows the width step by step. Each trial ran the flow to 
 with which the 1.0 layout routed clean. A trial that met them was routed to GDS. The timing figures come from
 the trial report (setup at SS and hold at FF with the flow's parasitics of each stage, the loop by
 ``scripts/loop_paths.tcl``), the overflow from the global router's log, and the density from
-``scripts/cell_density.tcl`` on the placed DEF. Trials 6 to 8 ran in build folders of their own with the
-outline, pair channel and placer density given on the command line (``V2_BUILD``, ``DIE_AREA``,
-``CORE_AREA``, ``NAXOS_PAIR_CHANNEL``, ``PLACE_DENSITY``), at commit 0215db9.
+``scripts/cell_density.tcl`` on the placed DEF. Trials 1 to 4 ran on the working tree as it stood before
+0215db9, which holds the settings of trial 5 and drops the regions of trials 2 and 3. Trials 6 to 8 ran at
+0215db9 in build folders of their own, with the outline, pair channel and placer density given on the command
+line (``V2_BUILD``, ``DIE_AREA``, ``CORE_AREA``, ``NAXOS_PAIR_CHANNEL``, ``PLACE_DENSITY``). The layout that
+``make v2-final`` builds from the committed settings of 6078024 equals trial 7's, byte for byte (DEF md5
+c977afb7).
 
 .. list-table::
    :header-rows: 1

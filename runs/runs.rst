@@ -237,6 +237,78 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 34,129 um2, cells 7,288 um2
+   * - `Compact outline trial 1 <r23_compact_outline_trials.rst>`_
+     - before 0215db9
+     - 204.12 x 135.54 um, global route; 478 then 334 edges over on M6 over merge3
+     - +23.2 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 334
+     - n/a
+     - die 27,666 um2, placed cells 56.1% of the free area
+   * - `Compact outline trial 2 <r23_compact_outline_trials.rst>`_
+     - before 0215db9
+     - as 1 with a region for lanes 2 and 3, global route; worse, the region fenced the strip
+     - -11.8 ps (flow)
+     - -31.0 ps (flow)
+     - -231.6 ps (flow)
+     - 446
+     - n/a
+     - die 27,666 um2, 56.3%
+   * - `Compact outline trial 3 <r23_compact_outline_trials.rst>`_
+     - before 0215db9
+     - as 2 with a region for the reduction logic; stopped in placement after the tree (DPL-0036)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 27,666 um2
+   * - `Compact outline trial 4 <r23_compact_outline_trials.rst>`_
+     - before 0215db9
+     - as 1 with 18 um pair channels, global route; overflow on M6 over merge3
+     - +22.1 ps (flow)
+     - 0
+     - +10.2 ps (flow)
+     - 272
+     - n/a
+     - die 27,666 um2, 56.1%
+   * - `Compact outline trial 5 <r23_compact_outline_trials.rst>`_
+     - 0215db9
+     - as 4 with a 15% reserve on M5 to M7, routed to GDS
+     - +46.6 ps (flow)
+     - 0
+     - +10.1 ps (flow, global route)
+     - 31
+     - 0 (router)
+     - die 27,666 um2, 56.1%
+   * - `Compact outline trial 6 <r23_compact_outline_trials.rst>`_
+     - 0215db9
+     - 200.88 x 135.54 um, routed to GDS
+     - +43.0 ps (flow)
+     - 0
+     - +2.6 ps (flow, global route)
+     - 35
+     - 0 (router)
+     - die 27,227 um2, 58.2%
+   * - `Compact outline trial 7 <r23_compact_outline_trials.rst>`_
+     - 0215db9
+     - 197.64 x 135.54 um, routed to GDS; the released outline
+     - +41.6 ps (flow)
+     - 0
+     - +10.2 ps (flow, global route)
+     - 9
+     - 0 (router)
+     - die 26,788 um2, 60.5%
+   * - `Compact outline trial 8 <r23_compact_outline_trials.rst>`_
+     - 0215db9
+     - 194.40 x 135.54 um, global route; overflow in the narrower pair channels
+     - +23.3 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 58
+     - n/a
+     - die 26,349 um2, 63.0%
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.

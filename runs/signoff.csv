@@ -27,3 +27,17 @@ naxos_gemv_eco,setup_slack_ns,0.049577
 naxos_gemv_eco,synth_cells,34885
 naxos_gemv_eco,timed_endpoints,42516
 naxos_gemv_eco,wire_length_um,491088
+naxos_gemv_v2,bench_throughput_pct,96.3
+naxos_gemv_v2,cell_area_um2,7115.48
+naxos_gemv_v2,core_area_um2,25367.5
+naxos_gemv_v2,die_area_um2,26788.1
+naxos_gemv_v2,excepted_endpoints,108
+naxos_gemv_v2,exceptions,14
+naxos_gemv_v2,hold_slack_ns,0.007713
+naxos_gemv_v2,max_delays_ns,1
+naxos_gemv_v2,period_ns,1
+naxos_gemv_v2,power_mw,75.0622
+naxos_gemv_v2,setup_slack_ns,0.05046
+naxos_gemv_v2,synth_cells,34885
+naxos_gemv_v2,timed_endpoints,42516
+naxos_gemv_v2,wire_length_um,492589

@@ -13,7 +13,7 @@ V2_FLOW = FLOW_BUILD=$(V2_FLOW_BUILD) FLOW_CONFIG=flow/v2/config.mk \
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) PLACED_NETLIST=$(V2_FLOW_BUILD)/naxos_gemv_placed.v \
 	SCAN_CHAIN_REPORT=$(abspath $(V2_FLOW_BUILD))/scan/scan_chains.txt \
 	SPARE_CELL_REPORT=$(abspath $(V2_FLOW_BUILD))/spares/spare_cells.txt \
-	EQUIV_PLACED_DIR=$(V2_BUILD)/eqcheck-placed EQUIV_FINAL_DIR=$(V2_BUILD)/eqcheck-final
+	EQUIV_PLACED_DIR=$(V2_BUILD)/equiv-placed EQUIV_FINAL_DIR=$(V2_BUILD)/equiv-final
 V2_CHECKS = $(V2_FLOW) CHECKS_DIR=$(V2_BUILD)/checks SIGNOFF_OUT=$(V2_SIGNOFF_OUT) \
 	CHECKS_NETLIST=$(V2_FINAL_DIR)/naxos_gemv.v CHECKS_DEF=$(V2_FINAL_DIR)/naxos_gemv.def \
 	CHECKS_DB=$(V2_FINAL_DIR)/naxos_gemv.odb
