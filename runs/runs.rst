@@ -309,6 +309,15 @@ iteration, all with free tracks.
      - 58
      - n/a
      - die 26,349 um2, 63.0%
+   * - `Sign-off of 2.0 <r24_signoff_2v0.rst>`_
+     - 6078024
+     - make v2-signoff --record, SIGNOFF PASS for 2.0, own checks, floorplan check, views and path report
+     - +50.5 ps
+     - 0
+     - +7.7 ps
+     - 9
+     - 0
+     - die 26,788 um2, cells 7,115 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
