@@ -453,28 +453,28 @@ are the same 13 clusters of 15 cells, all free, placed by the same rule next to 
      - Run
    * - scoreboard loop, worst setup slack at SS
      - +219 ps
-     - Sign-off of 2.0, 6078024, own check
+     - Release run of 2.0, 2d5fb0e, own check
    * - workload throughput, tiles in random order
      - 96.3% of one tile per 64 cycles
-     - Sign-off of 2.0, 6078024
+     - Release run of 2.0, 2d5fb0e
    * - worst setup slack at SS, ``func`` / ``shift``
      - +50.5 ps / +697.7 ps
-     - Sign-off of 2.0, 6078024
+     - Release run of 2.0, 2d5fb0e
    * - worst hold slack at FF
      - +7.7 ps
-     - Sign-off of 2.0, 6078024
+     - Release run of 2.0, 2d5fb0e
    * - power at the workload, 1.0 GHz (estimate)
      - 75.1 mW, of which 54.0 mW in the macros
-     - Sign-off of 2.0, 6078024
+     - Release run of 2.0, 2d5fb0e
    * - static IR drop inside the block, worst rail (estimate)
      - 1.60% (11.2 mV)
-     - Sign-off of 2.0, 6078024
+     - Release run of 2.0, 2d5fb0e
    * - ``clk`` insertion at SS (min, mean, max)
      - 229.6, 240.9, 257.5 ps
-     - Sign-off of 2.0, 6078024, clock report
+     - Release run of 2.0, 2d5fb0e, clock report
    * - ``pclk`` insertion at SS (min, mean, max)
      - 57.0, 58.9, 65.5 ps
-     - Sign-off of 2.0, 6078024, clock report
+     - Release run of 2.0, 2d5fb0e, clock report
 
 The block's drop of 1.60% leaves less of the 3% budget per rail to your levels than 1.1's 1.39%.
 
@@ -514,5 +514,5 @@ Status
 ======
 
 Release 1.1, an ECO on release 1.0, is signed off and released. Release 2.0, the same design in the compact
-outline, is signed off (run record Sign-off of 2.0). The release notes give the commits, the sign-off runs, the
+outline, is signed off and released (run record Release run of 2.0). The release notes give the commits, the sign-off runs, the
 changes of each release and the known weaknesses.

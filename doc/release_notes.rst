@@ -9,8 +9,9 @@ Release 2.0 is release 1.1 in a compact outline: the same RTL, testbench, refere
 macros, laid out anew in a die of 197.64 x 135.54 um (26,788 um2), 21.5% less than the 34,129 um2 of 1.1. Every
 target of the specification is held, apart from the rule that sized the 1.0 outline from a 56% starting
 utilization, which no outline of 29,000 um2 or less can keep. Chip integration places it anew, since its
-footprint and pin positions change. The figures below come from the sign-off of 2.0 (run record Sign-off of 2.0) on
-the layout of commit 6078024, which the release run rebuilds.
+footprint and pin positions change. It is built from commit 2d5fb0e, and every figure below comes from that
+commit's release run (run record Release run of 2.0), which rebuilt the layout of the first sign-off of 2.0
+(run record Sign-off of 2.0) byte for byte.
 
 Changes from 1.1
 ----------------
@@ -49,11 +50,14 @@ Sign-off
 
 ``make v2-signoff`` signs off 2.0 with its own configuration, ``signoff/naxos_gemv_v2.toml``: the locked
 limits, the 1.1 sources, modes, crossings and own checks, and a goal of 26,789 um2 on the die area beside the
-locked one of 34,129 um2. The run record Sign-off of 2.0 gives:
+locked one of 34,129 um2. ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 2d5fb0e, with empty
+build and home folders, signed off the three levels:
 
 ::
 
-   SIGNOFF PASS naxos_gemv_v2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS naxos_gemv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naxos_gemv_v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
 checks and the floorplan check passed, and the views were written, read back and held to sign-off. No timing
@@ -80,9 +84,23 @@ Views
 -----
 
 ``make v2-views`` writes the views of 2.0 into ``build/v2/flow/views/`` and reads each one back, as for 1.0,
-and ``make v2-views-check`` holds the constraints and the timing models to the 2.0 sign-off. The files and
-their content are those of 1.0, with the 2.0 outline and pins. The integration notes give the footprint and
-the pin positions (section Release 2.0 footprint).
+and ``make v2-views-check`` holds the constraints and the timing models to the 2.0 sign-off. The integration
+notes give the footprint and the pin positions (section Release 2.0 footprint). The sizes are those of the
+release run.
+
+=========================  ===========  ===================================================================
+File                       Bytes        Content
+=========================  ===========  ===================================================================
+``naxos_gemv.gds``          69,616,124  layout with the SRAM cells merged by name (empty)
+``naxos_gemv.lef``             101,356  abstract of the 197.64 x 135.54 um outline, 656 signal pins
+``naxos_gemv_slow.lib``      1,628,711  timing model of ``func`` at SS
+``naxos_gemv_fast.lib``      1,634,249  timing model of ``func`` at FF
+``naxos_gemv.v``             5,515,765  final netlist with scan chains and spare cells
+``naxos_gemv_slow.spef``    73,332,952  parasitics of the layout flow's extraction
+``naxos_gemv_fast.spef``    73,332,952  the same file, since the rules hold one process corner
+``naxos_gemv_func.sdc``        310,758  stand-alone constraints of the functional mode
+``naxos_gemv_shift.sdc``       311,329  stand-alone constraints of the scan shift mode
+=========================  ===========  ===================================================================
 
 Known weaknesses
 ----------------

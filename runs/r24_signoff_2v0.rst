@@ -86,4 +86,9 @@ from the higher current under each strap, and stays within the 3% limit. The SLV
 4.54%, against a cap of 28%. Power fell by 0.9 mW, from shorter wires. The figures of the bench, coverage and
 mutants are those of 1.1, because the sources are the same.
 
+The floorplan check now takes its utilization target from the flow settings (``NAXOS_START_UTILIZATION``,
+56 for 1.0 and 71.9 for 2.0). On the 2.0 placement it was seen to fail with the 1.0 target
+(``check_floorplan: FAIL utilization 73.1% of the core, target 56% +- 3``) and with no target given
+(``check_floorplan: FAIL the flow settings give no NAXOS_START_UTILIZATION``).
+
 Not run here: the 1.0 and 1.1 sign-offs, which the release run repeats from the same commit.

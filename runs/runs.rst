@@ -318,6 +318,15 @@ iteration, all with free tracks.
      - 9
      - 0
      - die 26,788 um2, cells 7,115 um2
+   * - `Release run of 2.0 <r25_release_run_2v0.rst>`_
+     - 2d5fb0e
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 1.1 and 2.0, own checks, views and path reports pass
+     - +50.5 ps (2.0)
+     - 0
+     - +7.7 ps (2.0)
+     - n/a
+     - 0
+     - die 26,788 um2, cells 7,115 um2 (2.0)
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
