@@ -1,13 +1,7 @@
 # Congestion picture of a global route
 
-foreach lef [glob $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef] {
-  read_lef $lef
-}
-foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-    fakeram7_64x256 fakeram7_64x21 fakeram_256x128] {
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/$lef.lef
-}
-read_def $::env(CONGESTION_DEF)
+source [file join [file dirname [info script]] picture_views.tcl]
+read_picture_layout $::env(CONGESTION_DEF)
 
 # Read the gcells that global route left over their adjusted capacity
 # The router's report has the format of a detailed router's DRC report, so it loads as a marker category.

@@ -1,13 +1,7 @@
 # Layout picture
 
-foreach lef [glob $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef] {
-  read_lef $lef
-}
-foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-    fakeram7_64x256 fakeram7_64x21 fakeram_256x128] {
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/$lef.lef
-}
-read_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] picture_views.tcl]
+read_picture_layout $::env(LAYOUT_DEF)
 
 # Name each SRAM by its wrapper, as the floorplan tables do (u_merge_buf.u_merge0.u_macro is merge0)
 set block [ord::get_db_block]

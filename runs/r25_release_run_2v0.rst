@@ -46,5 +46,11 @@ of die, 7,115.5 um2 of cells, 75.1 mW, 1.60% IR drop, 96.3% throughput. Those of
 The three faults of the 1.1 configuration, each of which withholds one fix, failed the bench as before, for
 example ``withhold_f1 pass caught by bench:run/test=apb_reset: BENCH FAIL at cycle 9387 (9387.3 ns): 2 STALE
 drops 64 cycles apart during a 100-cycle APB reset``. The make run ended with status 0 and no failed target.
+
+Before this run, the new order of ``make signoff`` (three layouts in turn, then three sign-off chains side by
+side) was tried on a fresh clone of 6078024 with ``SIGNOFF=true`` in place of the sign-off command, in 19
+minutes. The three layouts came out with the DEF md5 sums above, the three equivalence runs gave EQUIVALENT,
+and the views of each level were written. The parts that read sign-off's report or parasitics (throughput,
+the 1.1 loop check, the views checks and the path reports) failed there, as they must without it.
 Not run: the mutant proofs (``make mutant-proofs``, outside the release run), whose sources did not change since
 their record.

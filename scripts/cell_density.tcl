@@ -77,10 +77,16 @@ foreach key [array names blocked] {
   set blocked_area [expr {$blocked_area + $blocked($key)}]
 }
 set free_area [expr {$core_area - $blocked_area}]
+# Bins on the core's upper and right edges are cut by the core.
+set core_x1 [expr {[$core xMax] / $dbu}]
+set core_y1 [expr {[$core yMax] / $dbu}]
 set full_bin [expr {$bin_size * $bin_size}]
 set dense {}
 foreach key [array names cells] {
-  set free [expr {$full_bin - ([info exists blocked($key)] ? $blocked($key) : 0.0)}]
+  lassign [split $key ,] column row
+  set bin_area [expr {(min($core_x1, $x0 + ($column + 1) * $bin_size) - ($x0 + $column * $bin_size)) * \
+    (min($core_y1, $y0 + ($row + 1) * $bin_size) - ($y0 + $row * $bin_size))}]
+  set free [expr {$bin_area - ([info exists blocked($key)] ? $blocked($key) : 0.0)}]
   if {$free > 0.25 * $full_bin} {
     lappend dense [list [expr {100.0 * $cells($key) / $free}] $key]
   }
@@ -105,4 +111,4 @@ foreach item $dense {
 puts [format "FIGURE cell_density_pct %.1f" [expr {100.0 * $cell_area / $free_area}]]
 puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "FIGURE densest_bin_pct %.1f" [lindex $dense 0 0]]
-puts "FIGURE bins_above_80_pct $crowded"
+puts "FIGURE bins_above_80 $crowded"

@@ -112,7 +112,7 @@ for inst, master in instances.items():
     if re.match(r"(DFF|SDF|ASYNC)", master):
         flops[unit] += 1
 
-# Fold the lanes and scalers, which are alike
+# Print the table, largest unit first
 print(f"{'unit':<16} {'cells':>7} {'flops':>6} {'cell um2':>9} {'macro um2':>10}")
 for unit in sorted(set(area) | set(macros), key=lambda unit: -area[unit]):
     print(f"{unit:<16} {count[unit]:>7} {flops[unit]:>6} {area[unit]:>9.1f} {macros[unit]:>10.1f}")
