@@ -1395,7 +1395,9 @@ of 2.0 reserves 15% on M5 to M7, which carry no cell pins, and 25% on M2 to M4.
      - 25% on M2 to M4, 15% on M5 to M7
 
 The 194.40 um width, whose pair channels would be 13.14 um, overflowed on M2, M4 and M6 in the pair channels,
-so 197.64 um is the narrowest width that the trials closed at this height.
+so 197.64 um is the narrowest width that the trials closed at this height. The placed figures in the table are those of
+trial 7, and the release run of 2.0 (2d5fb0e) rebuilt the same layout byte for byte and gave 75.6% final
+utilization.
 
 Throughput
 ==========
