@@ -413,7 +413,8 @@ each one back, and ``make v2-views-check`` holds them to its sign-off.
 
 The block is a rectangle of 197.64 x 135.54 um (26,788 um2) with its origin at the lower left corner, on the
 same 2.16 um grid as 1.0. Place it in R0. Its M9 ``VDD`` and ``VSS`` straps run across the full height at the
-same 21.6 um pitch as in 1.0, and its LEF again obstructs M1 to M9 over the whole outline.
+same 21.6 um pitch as in 1.0, and its LEF again obstructs M1 to M9 over the whole outline. The pin spans below
+were read from the DEF of the release run of 2.0 (2d5fb0e), and the LEF view gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
