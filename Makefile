@@ -19,6 +19,7 @@ include scripts/proofs.mk
 include eco/eco.mk
 include eco/model.mk
 include flow/v2/v2.mk
+include flow/v3/v3.mk
 
 .PHONY: help ci model-selftest function early signoff signoff-run bench-lanes3
 

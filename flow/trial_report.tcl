@@ -24,6 +24,21 @@ set loop [worst_loop_path]
 if {$loop ne ""} {
   puts [format "FIGURE loop_slack_ps %.1f" [expr {[lindex $loop 0] * 1000.0}]]
 }
+# Report the SLVT share of the standard cells, fill, tap and decap cells left out as in the own check
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+puts [format "FIGURE cells %d" $cells]
+puts [format "FIGURE slvt_share_pct %.2f" [expr {100.0 * $slvt / $cells}]]
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -fields {fanout capacitance} -digits 1
 

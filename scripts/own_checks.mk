@@ -5,6 +5,7 @@ CHECKS_NETLIST ?= $(FINAL_DIR)/naxos_gemv.v
 CHECKS_DEF ?= $(FINAL_DIR)/naxos_gemv.def
 SCAN_CHAIN_REPORT ?= build/flow/scan/scan_chains.txt
 SIGNOFF_OUT ?= build/signoff/naxos_gemv
+LIMITS_FILE ?= signoff/naxos_gemv.limits.toml
 CHECKS_OPENROAD = openroad -exit -no_splash -no_init -threads 4
 
 OWN_CHECKS = scan-shift vt-share loop-slack outline four-state four-state-skip-reset throughput clock-report
@@ -39,7 +40,7 @@ vt-share:
 # Parasitics come from the sign-off run, else from the flow's final stage, each
 # paired with the DEF that it was extracted from.
 LOOP_PARASITICS = $(SIGNOFF_OUT)/parasitics/SS.spef $(CHECKS_DEF) $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_final.def
-LOOP_SLACK_COMMAND = LOOP_DEF=$(CHECKS_DEF) LOOP_SDC=constraints/naxos_gemv_func.sdc LOOP_PARASITICS="$(LOOP_PARASITICS)" \
+LOOP_SLACK_COMMAND = LOOP_DEF=$(CHECKS_DEF) LOOP_SDC=$(SYNTH_SDC) LOOP_PARASITICS="$(LOOP_PARASITICS)" \
 	$(CHECKS_OPENROAD) scripts/loop_slack.tcl
 
 loop-slack:
@@ -69,14 +70,14 @@ four-state-skip-reset:
 
 # Workload throughput from the sign-off report
 throughput:
-	$(call run_own_check,throughput,python3 scripts/throughput.py $(SIGNOFF_OUT)/report.json signoff/naxos_gemv.limits.toml)
+	$(call run_own_check,throughput,python3 scripts/throughput.py $(SIGNOFF_OUT)/report.json $(LIMITS_FILE))
 
 # Clock tree insertion delay, skew and size at SS and FF
 # It reads the final database, which the open OpenROAD cannot, so it runs in the flow's own tool.
 CHECKS_DB ?= $(FINAL_DIR)/naxos_gemv.odb
 CLOCK_REPORT_CLOCKS ?= clk pclk
 CLOCK_REPORT_COMMAND = for corner in SS FF; do \
-	  CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=constraints/naxos_gemv_func.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=$(SYNTH_SDC) CLOCK_CORNER=$$corner \
 	  CLOCK_NAMES="$(CLOCK_REPORT_CLOCKS)" CLOCK_WORK_DIR=$(CHECKS_DIR)/clock-report \
 	  $(OPENROAD_EXE) -exit -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
 	done

@@ -393,6 +393,43 @@ if {[llength $missing] > 0} {
 if {[dict exists $worst "all paths"] && abs($overall - [lindex [dict get $worst "all paths"] 0] * 1e12) > 0.01} {
   fail "the worst path found differs from the worst slack $overall ps"
 }
+# Count the failing endpoints and the cells on failing paths
+# A cell is on a failing path when one of its output pins has a negative slack,
+# since a pin's slack is that of the worst path through it. The threshold
+# voltage of those cells tells how far a swap to SLVT can go.
+set slack_property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+set failing_ends [sta::endpoint_violation_count $side]
+set cells_total 0
+set slvt_total 0
+set failing_cells 0
+set failing_slvt 0
+foreach inst [get_cells *] {
+  if {[is_macro $inst]} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+    continue
+  }
+  incr cells_total
+  set slvt [string match *_SL $master]
+  incr slvt_total $slvt
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin $slack_property]
+    if {$slack ne "INF" && $slack < 0} {
+      incr failing_cells
+      incr failing_slvt $slvt
+      break
+    }
+  }
+}
+puts "path report: $failing_ends endpoints fail $check; $failing_cells of $cells_total cells lie on failing paths,\
+  $failing_slvt of them SLVT; $slvt_total cells are SLVT"
+puts "FIGURE ${mode}_${check}_${corner}_failing_endpoints $failing_ends"
+puts "FIGURE ${mode}_${check}_${corner}_failing_cells $failing_cells"
+puts "FIGURE ${mode}_${check}_${corner}_failing_cells_slvt $failing_slvt"
+puts "FIGURE ${mode}_${check}_${corner}_cells $cells_total"
+puts "FIGURE ${mode}_${check}_${corner}_cells_slvt $slvt_total"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "path report: [join [split $key ,] { port delays refer to }]"
 }
