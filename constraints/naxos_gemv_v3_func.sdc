@@ -68,10 +68,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports (north), 40% of the period of their chain's clock
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 333 $core_scan_inputs
+set_input_delay {*}$core_clock -max 333.2 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_clock -max 333 $core_scan_outputs
+set_output_delay {*}$core_clock -max 333.2 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]

@@ -11,6 +11,7 @@ V3_SIGNOFF_OUT = build/signoff/naxos_gemv_v3
 # The 2.0 flow with the 3.0 constraints, its own synthesis and a build folder of its own
 V3_FLOW = $(V2_FLOW) FLOW_BUILD=$(V3_FLOW_BUILD) FLOW_CONFIG=flow/v3/config.mk \
 	FLOW_CONFIG_FILES="flow/config.mk flow/v2/config.mk flow/v3/config.mk" \
+	FLOW_EXTRA_INPUTS="flow/v2/fastroute.tcl flow/v3/footprint.tcl flow/v3/pins_2v0.tcl" \
 	SYNTH_DIR=$(V3_SYNTH_DIR) SYNTH_SDC=$(V3_SDC) PLACED_NETLIST=$(V3_FLOW_BUILD)/naxos_gemv_placed.v \
 	SCAN_CHAIN_REPORT=$(abspath $(V3_FLOW_BUILD))/scan/scan_chains.txt \
 	SPARE_CELL_REPORT=$(abspath $(V3_FLOW_BUILD))/spares/spare_cells.txt \
