@@ -383,3 +383,108 @@ starting utilization, the pin counts (286 west, 268 east, 102 north) against the
 budgets (``r_ready`` to the output buffer spans 72 to 124 um, against about 150 um in 1.0), the weight path
 across the centre channel, and the static drop, which stays within 3% even if the 1.0 drop of 1.39% grows
 with the cell density.
+
+Review of the 3.0 speed grade
+=============================
+
+Release 3.0 closes the 2.0 block at 833 ps, so its plan (specification, section Speed grade (release 3.0)) was
+reviewed before the trials by a reviewer with no part in it. The review read the requirements, the locked 3.0
+limits, the 1.0 and 3.0 functional constraints and the plan, worked the cases below through them, and
+recomputed the budgets from the kit's Liberty. No flow step was run for the review. Trial 1, the unchanged
+flow at 833 ps, had run before it as part of the measurement. Each fault was fixed in the plan or the
+constraints before trial 2, and the run named in the last column covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The pin placer orders each span's ports by where their cells land, so a netlist synthesized at 833 ps
+       moves the ``w_*``, ``a_*`` and ``r_*`` pins inside their spans, although the die and macros stay. The
+       plan gave no step that keeps the pins and did not describe the footprint check. Trial 1 had moved 615
+       of its 656 signal pins.
+     - serious
+     - The 3.0 flow places every signal pin at its 2.0 position before placement from a table written from
+       the routed 2.0 DEF, and the pin placer does not run. The plan describes the footprint check and the
+       die-area goal of 26,789 um2.
+     - the footprint check of the 3.0 LEF against the 2.0 LEF in the sign-off of 3.0, with its moved-pin case
+   * - V2
+     - Hold at FF after the SLVT swaps had no budget. The tightest hold endpoints (the reducer's and the row
+       accumulator's results, +11.6 and +15.0 ps in 1.0) are the registers of the adders that fail setup
+       worst, behind a short bypass. An SLVT cell is 13% to 15% faster at FF, and a hold buffer at such a D
+       pin (about 36 ps at SS) would take three times trial 1's setup margin at global route.
+     - serious
+     - The plan gives the hold budget: the flow's hold margin of 10 ps at FF, hold repair that breaks no
+       setup check, sign-off's hold positive with no endpoint left, and hold at FF in every trial report.
+     - the hold slack at FF of each trial's global route and of the sign-off of 3.0, with setup at SS
+   * - V3
+     - The ``r_ready`` path was to close by buffering and SLVT alone. A three-level tree for about 200 loads
+       in SLVT takes about 200 ps of cells, and with 2.0's 56 ps of wire about 257 ps against the 245 ps that
+       the port leaves.
+     - serious
+     - The plan gives the tree's delay and a wire budget of about 45 ps, and names a skid stage at the result
+       port as the fallback, with the cycle it would add.
+     - the result-in kind of the path report in each trial that is routed and in the sign-off of 3.0
+   * - V4
+     - The cycle budget did not add up (629.8 ps against the reducer's 651.5 ps), because it left out the
+       common path pessimism removal.
+     - minor
+     - A row of -22 ps for it, and the net clock term of about 16 ps.
+     - the plan
+   * - V5
+     - The scan ports in ``func`` took 333 ps, 0.2 ps less than 40% of 833 ps.
+     - minor
+     - 333.2 ps in the 3.0 constraints and the plan.
+     - the sdc check of the sign-off of 3.0
+   * - V6
+     - The useful-skew rule checked hold on the paths out of the delayed registers, where a later clock
+       worsens hold on the paths into them and setup on the paths out.
+     - minor
+     - The rule names hold into and setup out of the delayed registers.
+     - the plan (no useful skew was used)
+   * - V7
+     - A sixth of the reducer path's cells are SLVT already, so a swap of the rest gains about 118 ps against
+       the 117 ps needed, not 140. The launching flop takes 119.5 ps into 12 loads.
+     - minor
+     - The plan quotes the net gain and leaves the flop's load to sizing and buffering.
+     - the reducer kind of the path report in the sign-off of 3.0
+   * - V8
+     - The leakage estimate scaled the macros' leakage (1.29 of 2.0's 1.37 mW) with the SLVT share, and the
+       plan named no power corner.
+     - minor
+     - About 90 mW at TT, with only the cells' leakage scaled.
+     - the power figure of the sign-off of 3.0
+   * - V9
+     - No step held the SLVT share within the 22% budget after trial 1's 18.5%.
+     - minor
+     - The trial report gives the share at placement and global route, a trial above 22% is not routed, and
+       the own check holds the routed share.
+     - each trial report and the SLVT own check of the sign-off of 3.0
+   * - V10
+     - The table left out ``w_ready`` and lumped the SRAM writes with the reads.
+     - minor
+     - Rows of their own.
+     - the plan
+   * - V11
+     - The synchronizers' first stages have 167 ps less to resolve at 833 ps, and the plan gave no MTBF.
+     - minor
+     - The plan states the loss. The kit's Liberty gives no resolution time constant, so no MTBF is computed,
+       a weakness of 3.0.
+     - not covered
+   * - V12
+     - The plan gave no bar that a trial must pass before routing.
+     - minor
+     - A trial is routed at global-route setup and hold of zero or better, no edge short of tracks, at most 38
+       over, SLVT 22% or less and the 2.0 pins. Trial 1's loss from global route to sign-off is stated.
+     - the plan
+
+The review also worked and found sound the scoreboard loop (one cycle, +52 ps on the 2.0 layout), the weight
+input (330 ps of its 433 ps for cells and wire), an SRAM read into a register (about 600 ps), the crossings at
+833 ps, the SLVT arithmetic (27.0% if every cell of a failing path were swapped), the bandwidth of 40.8 GB/s,
+the static drop of about 1.9%, and the constraints against the limits: every figure that follows the clock
+changed and no other did, and no multicycle or false path lies inside ``clk``.

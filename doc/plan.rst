@@ -1399,6 +1399,281 @@ so 197.64 um is the narrowest width that the trials closed at this height. The p
 trial 7, and the release run of 2.0 (2d5fb0e) rebuilt the same layout byte for byte and gave 75.6% final
 utilization.
 
+Speed grade (release 3.0)
+=========================
+
+Release 3.0 is the 2.0 block closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C, with 5% OCV. It drops into
+2.0's place on the chip: the die (197.64 x 135.54 um), the pins and the power pins stay as they are, and so do
+the function, the ports, ``pclk``, the scan shift clocks and every other target of the specification. A tile
+still takes 64 cycles, so the block's bandwidth rises with its clock from 34 GB/s to 40.8 GB/s. The port budgets
+stay in time (weight stream 400 ps, activation and result ports 500 ps, APB 4.5 ns), so the block keeps 433 ps
+for the weight inputs and 333 ps for the activation inputs and the results. The uncertainties stay at 30 ps for
+setup and 8 ps for hold. The scan ports in ``func`` keep 40% of the period (333.2 ps), and the clock crossings and
+reset inputs are bounded to one core period (833 ps). Macros move inside the die only where a path below needs
+it, and the RTL changes only where logic depth alone exceeds the budget.
+
+The pin placer orders the ports of each span by where their cells land, so a new netlist would move them. The
+3.0 flow therefore places every signal pin at its 2.0 position before placement (``flow/v3/footprint.tcl``,
+with the table ``flow/v3/pins_2v0.tcl`` that ``scripts/pin_table.py`` writes from the routed 2.0 DEF), and the
+pin placer does not run. A footprint check holds the 3.0 LEF to the 2.0 LEF: the size and every pin's layer
+and shapes, the supply pins included. It must also find a pin that it moves by one track itself. The die must
+stay within 26,789 um2, a goal of the 3.0 sign-off configuration.
+
+Starting point
+--------------
+
+The routed 2.0 layout, timed with sign-off's parasitics against the 3.0 constraints (``make path-report`` with
+``constraints/naxos_gemv_v3_func.sdc``, run record Speed grade trials), misses setup at SS by 116.5 ps. 1,126
+endpoints fail, and 11,647 of its 43,554 cells lie on a failing path, 1,871 of them already SLVT. Swapping
+every one of them to SLVT would give 11,754 SLVT cells (27.0%), just under the cap of 28%, so a swap of the 2.0
+netlist alone is not the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 10 12 32
+
+   * - Kind (2.0 layout at 833 ps)
+     - Depth
+     - Cells, wires (ps)
+     - Slack (ps)
+     - Budget (ps)
+     - Closed by
+   * - reducer (FP32 adder)
+     - 21
+     - 762, 6
+     - -116.5
+     - 652
+     - synthesis at 833 ps, SLVT
+   * - weights to lanes
+     - 18
+     - 740, 2
+     - -105.2
+     - 637
+     - synthesis, SLVT
+   * - activation broadcast
+     - 14
+     - 752, 3
+     - -97.8
+     - 657
+     - synthesis, SLVT, sizing
+   * - row accumulator (FP32 adder)
+     - 27
+     - 787, 6
+     - -97.7
+     - 695
+     - synthesis, SLVT
+   * - block scaling
+     - 21
+     - 696, 4
+     - -35.3
+     - 664
+     - SLVT
+   * - lane pipeline
+     - 19
+     - 711, 2
+     - -24.4
+     - 689
+     - SLVT
+   * - scoreboard loop
+     - 14
+     - 629, 13
+     - +52.2
+     - 694
+     - met, watched
+   * - result in (``r_ready`` to the output buffer)
+     - 9
+     - 288, 56
+     - -98.4
+     - 245
+     - buffering of the ``r_ready`` fan-out, SLVT
+   * - activation in (``a_valid`` to ``a_ready``)
+     - 5
+     - 202, 52
+     - -7.7
+     - 246
+     - SLVT, placement near the east pins
+   * - weight in
+     - 6
+     - 283, 15
+     - +31.4
+     - 330
+     - met
+   * - result out, activation out
+     - 2, 4
+     - 161, 35 and 208, 13
+     - +32.2, +18.6
+     - 229, 240
+     - met
+   * - weight out (``w_ready``, 433 ps inside)
+     - 2
+     - 79, 2
+     - +239.5
+     - 320
+     - met
+   * - SRAM writes (merge buffer worst)
+     - 5 to 7
+     - 331, 23
+     - +243.5
+     - 597
+     - met, estimate
+   * - SRAM reads (merge buffer worst)
+     - 0 to 4
+     - 126, 99
+     - +327.9
+     - 553
+     - met, estimate
+   * - crossings, reset inputs, APB
+     - 1 to 8
+     - up to 301, 4
+     - +530.7 or more
+     -
+     - met
+
+The budget of a kind is what its cells and wires may take at 833 ps: its cells and wires plus its slack. The
+SRAM views are typical only, so the paths through a macro are estimates.
+
+Cycle budget
+------------
+
+A register-to-register path at 833 ps has about 650 ps for its cells and wires. The rest goes as follows, with
+the figures of the worst reducer path on the 2.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Item
+     - ps
+     - Note
+   * - period
+     - 833
+     -
+   * - setup uncertainty
+     - 30
+     -
+   * - clock insertion at launch less insertion at capture
+     - 38
+     - 242.6 ps late and 204.7 ps early: 5% late and early derates on about 235 ps of insertion, and the
+       skew between the two leaves
+   * - common path pessimism removed
+     - -22
+     - the derates on the part of the tree that both leaves share, given back. The net clock term is about
+       16 ps, about the nominal skew between the two leaves.
+   * - clock to output of the launching flop
+     - 70 to 120
+     - 119.5 ps at the reducer's ``swap_q``, which drives 12 loads. A DFFHQNx1 takes 71 ps in LVT and 58 ps in
+       SLVT at SS with a light load.
+   * - setup time of the capturing flop
+     - 16 to 32
+     - 15.8 ps at the reducer
+   * - cells and wires
+     - about 650
+     - 5% late derate included. The reducer path keeps 651.5 ps.
+
+The data-path derate is already in the cell and wire delays of the table above. Only the part of the tree
+below the branch point of the two leaves carries a derate, so a shorter tree would gain little.
+
+What closes each kind
+---------------------
+
+Synthesis at 833 ps
+   The 3.0 netlist is synthesized from the 1.1 sources against the 3.0 constraints, in its own folder. It
+   builds the adders and the lane trees for the shorter clock and takes SLVT cells where it needs them. At
+   1.0 GHz synthesis gave 34,895 cells with 6.7% SLVT, and at 833 ps it gives 35,765 cells with 12.3% SLVT,
+   0.35% more cell area, and estimates the clock missed by 1 ps before any layout repair. A first layout of
+   that netlist with the 2.0 flow unchanged (trial 1) met setup at global route by 11.4 ps, with 18.5% SLVT
+   and the loop at +75 ps, and is the baseline of the trials.
+
+Threshold voltage
+   An SLVT cell is 14% to 20% faster than its LVT twin at SS (NAND2x1 28 against 24 ps, FAx1 47 against 38
+   ps, DFFHQNx1 71 against 58 ps, at mid-table) and leaks about ten times as much at TT. The deepest failing
+   kind, the reducer at 762 ps of cells, needs 117 ps. A sixth of its cells are SLVT already, so a swap of the
+   rest gains about 118 ps, with no margin. The clock-to-output of its launching flop (``swap_q``, 119.5 ps
+   into 12 loads, against 71 ps into a light load) is left to sizing and buffering, worth about 40 ps. The
+   budget for the SLVT share of the final layout is 22%, which leaves 6 points to the cap of 28%. The trial
+   report gives the share at placement and at global route, and a trial above 22% at global route is not
+   routed. The timing ECO stage repairs with the flow's settings, and the own check holds the share of the
+   routed layout. The flops and the clock tree stay LVT, since the first threshold voltage of the flow gives
+   them, and SLVT flops would take 22% of the cells at once.
+
+Sizing and buffering
+   The flow's repair sizes cells and buffers long and heavy nets. The ``r_ready`` path to the output buffer
+   is a fan-out of about 200 enable loads, 99 and 95 in two branches at synthesis, which the repair must
+   build as a tree. In SLVT at SS the input buffer and the pop gate take about 30 ps each, three buffer levels
+   (one BUFx12, about four BUFx8 and about six BUFx4 below each) about 111 ps, and the final multiplexer
+   about 30 ps: about 200 ps of cells. With the 56 ps of wire of the 2.0 layout that is about 257 ps against
+   the 245 ps that the port leaves, so the wire must stay within about 45 ps, which holds the output
+   buffer's enable registers within about 110 um of the east pins. If a trial still misses this kind, the
+   fallback is a skid stage at the result port, so that ``r_ready`` drives only its registers. It adds one
+   cycle between the output buffer and the port, which the interface document would then state.
+
+Clock insertion and skew
+   The tree stays that of 2.0 (BUFx12, BUFx8 and BUFx4, skew bound 40 ps, the SRAMs on their own buffers).
+   No useful skew is planned. If one kind stays short after repair by less than 20 ps, delaying its capture
+   registers may be tried, once written here with the hold slack at FF of every path into those registers
+   and the setup slack at SS of every path out of them.
+
+Placement
+   The failing register paths carry 2 to 6 ps of wire, so placement matters for them only through the cells'
+   loads. The port paths carry 52 to 56 ps of wire from the east pins (about 130 um), because their loads
+   are spread over the output buffer and the activation loader. The path report lists their wire delay in
+   every trial. The floorplan, the pins and the macros stay those of 2.0.
+
+RTL
+   No kind is beyond reach of SLVT and repair: the deepest path, the row accumulator's 27 levels at 787 ps,
+   would take about 650 ps in SLVT, within its 695 ps budget. No RTL change is planned. One would be made only
+   for a kind whose path still misses after synthesis at 833 ps, full SLVT and repair, as a patch on a copy of
+   the 1.1 sources with the path report that calls for it.
+
+Scoreboard loop
+   The loop stays one cycle, with no multicycle path. It keeps +52 ps at 833 ps on the 2.0 layout (+219 ps at
+   1.0 GHz), and each trial reports its slack at placement and global route.
+
+Hold, power and IR drop
+-----------------------
+
+Hold is judged at FF, where the period does not enter. 2.0 kept +7.7 ps. An SLVT cell is 13% to 15% faster
+than its LVT twin at FF as well, so a swap on a short path of about 50 ps of cells costs about 7 ps of hold.
+The tightest hold endpoints in 1.0 were the reducer's and the row accumulator's results (+11.6 and +15.0 ps),
+whose zero-operand bypass is a short path into the registers of the long add. The flow repairs hold at FF to
+a margin of 10 ps after the tree and again after routing, and its hold repair inserts no buffer that would
+break setup, so an endpoint with little setup slack keeps a hold miss rather than trading it. The trial report
+gives hold at FF at global route, and sign-off's hold must stay positive after the 8 ps uncertainty with no
+endpoint left, at setup slack zero or better at SS.
+
+The first stage of each two-flop synchronizer has 167 ps less time to resolve at 833 ps, so the mean time
+between failures falls by e^(167/tau). The kit's Liberty gives no resolution time constant, so neither MTBF
+is computed here.
+
+Power and the static drop are estimates: the SRAM models are typical only, and the drop assumes the macro
+power of the locked limits (3.6 mW per 64x256 and 256x128 macro and 0.6 mW per 64x21 at 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Item
+     - 3.0 estimate
+     - Derivation from 2.0 (Sign-off of 2.0)
+   * - power at the workload, at TT (sign-off's power corner)
+     - about 90 mW
+     - 73.7 mW of switching and internal power, macros included, x 1.2, plus leakage. Of 2.0's 1.37 mW of
+       leakage 1.29 mW are the macros'. An SLVT cell leaks about ten times an LVT one at TT, so the cells'
+       0.08 mW at 4.5% SLVT becomes about 0.15 mW at 18% SLVT, and the leakage about 1.44 mW.
+   * - static drop, worst rail
+     - about 1.9%
+     - 1.60% x 1.2, since the macro and cell currents both grow with the clock; the limit is 3%
+
+Outcome of the trials
+---------------------
+
+A trial is routed when global route shows setup at SS of zero or better, hold at FF of zero or better, no
+gcell edge short of tracks and at most 38 edges over the adjusted capacity, an SLVT share of 22% or less, and
+the 2.0 pins. Trial 1 gained 12.7 ps of setup from global route (+11.4 ps) to sign-off's parasitics (+24.1
+ps), and its hold at FF read +0.5 ps at global route and +9.1 ps at sign-off.
+
+The trials are listed in the run record Speed grade trials. Their outcome is given here once they are done.
+
 Throughput
 ==========
 
