@@ -26,9 +26,11 @@ include flow/v3/v3.mk
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make signoff     rebuild every result to GDS, then run sign-off and the project's own checks, for 1.0,"
-	@echo "                 for 1.1, the ECO on the 1.0 layout, and for 2.0, the 1.1 RTL in the compact outline"
+	@echo "                 for 1.1, the ECO on the 1.0 layout, for 2.0, the 1.1 RTL in the compact outline,"
+	@echo "                 and for 3.0, 2.0 at 1.2 GHz"
 	@echo "make eco-signoff apply the 1.1 ECO to the routed 1.0 layout and sign it off"
 	@echo "make v2-signoff  lay out 2.0 and sign it off (v2-place, v2-trial-report and the other v2- stages step by step)"
+	@echo "make v3-signoff  lay out 3.0, 2.0 at 1.2 GHz, and sign it off (v3- stages as for 2.0)"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), each read back"
 	@echo "make views-check hand-off constraints and timing models against sign-off"
 	@echo "make path-report worst paths of each kind, with sign-off's parasitics"
@@ -59,20 +61,24 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Full sign-off from a clean checkout
-# The layouts of 1.0, 1.1 and 2.0 are built one after another, because 1.1 and 2.0 share the patched sources and
-# their synthesis. The three sign-off runs and their own checks then go side by side, each with a third of the
-# cores. Each part runs even when an earlier one fails, and any failure fails the target. SIGNOFF_ARGS takes
-# --release for the release bars, or --record to renew runs/signoff.csv.
+# The layouts of 1.0, 1.1, 2.0 and 3.0 are built one after another, because 1.1, 2.0 and 3.0 share the patched
+# sources, and 1.1 and 2.0 their synthesis. The 3.0 footprint check reads the 2.0 views, so the 2.0 views are
+# written before the sign-off runs. The four sign-off runs and their own checks then go side by side, each with
+# a quarter of the cores. Each part runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_ARGS takes --release for the release bars, or --record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVEL_JOBS ?= 5
+SIGNOFF_LEVEL_JOBS ?= 4
 
 signoff: final
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-layout || failed=1; \
 	$(MAKE) --no-print-directory v2-final || failed=1; \
+	$(MAKE) --no-print-directory v3-final V3_SOURCES= || failed=1; \
 	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(ECO_SYNTH_DIR) || failed=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=line signoff-1v0 eco-signoff v2-signoff V2_SOURCES= \
-	  SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(V3_SYNTH_DIR) || failed=1; \
+	$(MAKE) --no-print-directory v2-views V2_SOURCES= || failed=1; \
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=line signoff-1v0 eco-signoff v2-signoff v3-signoff \
+	  V2_SOURCES= V3_SOURCES= SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off of 1.0 and its own checks, one after another
