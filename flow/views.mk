@@ -37,7 +37,7 @@ views: final
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_DIR)/naxos_gemv.lef, \
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/work && \
 	  for mode in $(VIEW_MODES); do \
-	    $(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_MODE_SDC=$(abspath $$([ $$mode = func ] && echo $(SYNTH_SDC) || echo constraints/naxos_gemv_shift.sdc)) \
+	    $(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/$$([ $$mode = func ] && echo $(SYNTH_SDC) || echo constraints/naxos_gemv_shift.sdc) \
 	      $(call flow_script,flow/handoff_sdc.tcl,views_$$mode) LOG_DIR=$(abspath $(VIEWS_DIR)/logs) || exit 1; \
 	  done && \
 	  grep -v '^set_driving_cell' $(VIEWS_DIR)/naxos_gemv_func.sdc > $(VIEWS_SDC) && \
