@@ -41,8 +41,45 @@ help:
 	@echo "make bench-lanes3  testbench on the three-lane fallback (outside CI)"
 
 # Checks on every landing
-ci: check-tools model-selftest function eco-function place equiv-placed early check-floorplan v2-check-floorplan
-	@echo "ci: every step passed"
+# The 1.0 function checks, the bench of the patched sources (which 1.1, 2.0 and 3.0 share) and a chain of the rest
+# run side by side. The chain synthesizes 1.0 and the patched sources and checks their constraints early on the
+# netlists, then places 3.0 and checks its placement. It runs one step at a time, because the flow's own make would
+# otherwise start the placement steps in parallel. Its tools take four threads, so the three parts hold ten cores.
+# The bench's C++ build runs as many compiles as the signoff jobs allow, so fewer jobs lengthen it.
+CI_FUNCTION_JOBS ?= 4
+CI_BENCH_JOBS ?= 2
+CI_CHAIN_JOBS ?= 4
+
+CI_CHAIN = check-tools model-selftest synth ci-early-1v0 eco-synth ci-early-1v1 ci-early-2v0 \
+	v3-synth v3-place v3-equiv-placed v3-check-floorplan v3-early
+
+.PHONY: ci-function ci-bench ci-chain ci-early-1v0 ci-early-1v1 ci-early-2v0
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function ci-bench ci-chain; \
+	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
+
+ci-function: SIGNOFF_JOBS = $(CI_FUNCTION_JOBS)
+ci-function: function
+
+ci-bench: SIGNOFF_JOBS = $(CI_BENCH_JOBS)
+ci-bench: eco-function
+
+ci-chain: eco-src
+	$(MAKE) --no-print-directory -j1 -k $(CI_CHAIN) -o eco-src SIGNOFF_JOBS=$(CI_CHAIN_JOBS)
+
+# Constraints of the levels that CI does not place, on their synthesized netlists
+ci-early-1v0: synth
+	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-1v0
+
+ci-early-1v1: eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYNTH_DIR)/naxos_gemv.v -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-early-1v1
+
+ci-early-2v0: eco-synth
+	$(SIGNOFF) run $(V2_CONFIG) --early $(ECO_SYNTH_DIR)/naxos_gemv.v -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-early-2v0
 
 # Reference model against its hand-derived cases
 model-selftest:
