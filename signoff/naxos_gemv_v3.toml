@@ -37,8 +37,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The bench runs at the design's 1 ns unless told otherwise, and power is taken at the signed-off 833 ps.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 
 # APB inputs that no register field reads
 [[allow]]
