@@ -41,6 +41,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload +period_ns=0.833"
 
+# The register check finds no partner for three registers of the lane valid pipeline (these three names of
+# the RTL, against u_tile_seq.op_valid and lane_tag_valid[1] and [2] of the netlist synthesized at 833 ps), and
+# the result registers of the row accumulator that they feed then differ. The equivalence checker proves the
+# routed netlist equal to the RTL with registers free.
+[[retimed]]
+registers = ["g_lane[0].u_lane.in_valid", "lane_tag_valid[0]", "lane_tag_valid[1]"]
+reason = "the lane valid pipeline, which the register check cannot pair with the netlist synthesized at 833 ps; the routed netlist is proved equal to the RTL by the equivalence checker"
+
 # APB inputs that no register field reads
 [[allow]]
 what = "unread_input"

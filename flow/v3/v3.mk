@@ -64,12 +64,12 @@ v3-path-report: $(V3_SOURCES)
 	  PATH_REPORT_DEF=$(V3_FINAL_DIR)/naxos_gemv.def PATH_REPORT_PARASITICS=$(V3_SIGNOFF_OUT)/parasitics
 
 # Same die and pins as 2.0
-# The 3.0 LEF is held to the 2.0 LEF, and a copy with one pin moved must fail.
+# The 3.0 LEF is held to the 2.0 LEF, which the 2.0 views give, and a copy with one pin moved must fail.
 FOOTPRINT_DIR = $(V3_BUILD)/footprint
 FOOTPRINT_REFERENCE = $(V2_FLOW_BUILD)/views/naxos_gemv.lef
 FOOTPRINT_LEF = $(V3_FLOW_BUILD)/views/naxos_gemv.lef
 
-v3-footprint-check:
+v3-footprint-check: v2-views
 	@mkdir -p $(FOOTPRINT_DIR)
 	python3 scripts/footprint_check.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_LEF) | tee $(FOOTPRINT_DIR)/check.log
 	python3 scripts/footprint_check.py --move-pin $(FOOTPRINT_REFERENCE) $(FOOTPRINT_LEF) \
