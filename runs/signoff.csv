@@ -41,3 +41,17 @@ naxos_gemv_v2,setup_slack_ns,0.05046
 naxos_gemv_v2,synth_cells,34885
 naxos_gemv_v2,timed_endpoints,42516
 naxos_gemv_v2,wire_length_um,492589
+naxos_gemv_v3,bench_throughput_pct,96.3
+naxos_gemv_v3,cell_area_um2,7217.77
+naxos_gemv_v3,core_area_um2,25367.5
+naxos_gemv_v3,die_area_um2,26788.1
+naxos_gemv_v3,excepted_endpoints,108
+naxos_gemv_v3,exceptions,14
+naxos_gemv_v3,hold_slack_ns,0.007266
+naxos_gemv_v3,max_delays_ns,1.833
+naxos_gemv_v3,period_ns,0.833
+naxos_gemv_v3,power_mw,90.4402
+naxos_gemv_v3,setup_slack_ns,0.031022
+naxos_gemv_v3,synth_cells,35755
+naxos_gemv_v3,timed_endpoints,42516
+naxos_gemv_v3,wire_length_um,506930
