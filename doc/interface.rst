@@ -27,7 +27,7 @@ Ports
      - 1
      - north
      - 
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz (1.2 GHz in release 3.0).
    * - ``rst_n``
      - in
      - 1
@@ -676,3 +676,11 @@ Release 1.1 corrects three outcomes of release 1.0. Each is now as the sections 
      - STATUS read READY with ABORTED, DONE and BUSY all 0.
      - ABORTED is set.
 
+
+Release 3.0
+===========
+
+Release 3.0 runs ``clk`` at up to 1.2 GHz with the RTL of 1.1, so every cycle count in this document holds
+for it unchanged, and the times that follow from them scale with the period. A tile still takes 64 cycles, so
+the weight stream carries up to 40.8 GB/s at 1.2 GHz against 34 GB/s at 1.0 GHz. The clocks, port delays and
+other integration rules of 3.0 are in the integration notes.

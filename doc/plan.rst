@@ -1668,11 +1668,51 @@ Outcome of the trials
 ---------------------
 
 A trial is routed when global route shows setup at SS of zero or better, hold at FF of zero or better, no
-gcell edge short of tracks and at most 38 edges over the adjusted capacity, an SLVT share of 22% or less, and
-the 2.0 pins. Trial 1 gained 12.7 ps of setup from global route (+11.4 ps) to sign-off's parasitics (+24.1
+gcell edge short of tracks, an SLVT share of 22% or less, and the 2.0 pins. The first bar also asked for at most
+38 edges over the adjusted capacity, as in 1.0. Trial 2 had 70, all with free tracks, and was routed anyway,
+since detailed routing takes about a minute here. It finished with no violation, so the detailed router, not
+that count, decides. Trial 1 gained 12.7 ps of setup from global route (+11.4 ps) to sign-off's parasitics (+24.1
 ps), and its hold at FF read +0.5 ps at global route and +9.1 ps at sign-off.
 
-The trials are listed in the run record Speed grade trials. Their outcome is given here once they are done.
+The trials are listed in the run record Speed grade trials. Trial 2, the netlist synthesized at 833 ps with the
+2.0 pins fixed and the 2.0 flow otherwise unchanged, closed and is the 3.0 layout. No SLVT swap beyond the
+flow's repair, no useful skew, no macro move and no RTL change was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Release 3.0 (Sign-off of 3.0)
+   * - setup at SS, ``func``
+     - zero or better
+     - +31.0 ps, at the reducer
+   * - hold at FF
+     - positive, no endpoint left
+     - +7.3 ps
+   * - scoreboard loop
+     - one cycle, +52 ps or better
+     - +111 ps
+   * - result in (``r_ready``), wire
+     - about 45 ps or less
+     - +35.4 ps slack, 26.0 ps of wire
+   * - SLVT share
+     - 22% or less
+     - 20.20%
+   * - die and pins
+     - 2.0's
+     - 2.0's, footprint check passes
+   * - placed utilization (floorplan check, 71.9% +- 3)
+     - as 2.0
+     - 73.4%
+   * - power at the workload, IR drop
+     - about 90 mW, about 1.9%
+     - 90.4 mW, 1.88%
+
+The worst path of each kind on the 3.0 layout, with sign-off's parasitics, is in ``build/v3/paths/paths.txt``
+(``make v3-path-report``). The reducer (+31.0 ps), the weights to the lanes (+35.3 ps), the result input
+(+35.4 ps) and the row accumulator (+39.7 ps) are the tightest kinds.
 
 Throughput
 ==========

@@ -327,6 +327,51 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 26,788 um2, cells 7,115 um2 (2.0)
+   * - `2.0 layout at 833 ps <r26_speed_grade_trials.rst>`_
+     - 31b251d
+     - path report of the routed 2.0 layout with the 3.0 constraints
+     - -116.5 ps
+     - n/a
+     - +7.7 ps
+     - n/a
+     - n/a
+     - 1,126 failing endpoints, 11,647 cells on failing paths
+   * - `Speed grade trial 1 <r26_speed_grade_trials.rst>`_
+     - 31b251d
+     - synthesis at 833 ps, 2.0 flow unchanged, routed; sign-off slack and electrical only; pins moved
+     - +24.1 ps
+     - 0
+     - +9.1 ps
+     - 5
+     - 0 (router)
+     - die 26,788 um2, 18.5% SLVT at global route
+   * - `Speed grade trial 2 <r26_speed_grade_trials.rst>`_
+     - b564503
+     - pins fixed at 2.0 positions, routed
+     - +22.0 ps (flow)
+     - 0
+     - +10.0 ps (flow, global route)
+     - 70
+     - 0 (router)
+     - die 26,788 um2, 20.2% SLVT at global route
+   * - `Sign-off of 3.0 <r27_signoff_3v0.rst>`_
+     - b564503 (layout), b913cfc (power workload)
+     - make v3-signoff --record; sign-off failed on rtl, power and ir only; own checks, floorplan, views, path report and footprint pass
+     - +31.0 ps
+     - 0
+     - +7.3 ps
+     - 70
+     - 0
+     - die 26,788 um2, cells 7,218 um2
+   * - `CI with four levels <r28_ci_four_levels.rst>`_
+     - cbf21e9
+     - make ci from a clean clone, 998 s (16.6 min), passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed 3.0 only
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
