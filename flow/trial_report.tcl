@@ -24,6 +24,7 @@ set loop [worst_loop_path]
 if {$loop ne ""} {
   puts [format "FIGURE loop_slack_ps %.1f" [expr {[lindex $loop 0] * 1000.0}]]
 }
+
 # Report the SLVT share of the standard cells, fill, tap and decap cells left out as in the own check
 set cells 0
 set slvt 0

@@ -393,6 +393,7 @@ if {[llength $missing] > 0} {
 if {[dict exists $worst "all paths"] && abs($overall - [lindex [dict get $worst "all paths"] 0] * 1e12) > 0.01} {
   fail "the worst path found differs from the worst slack $overall ps"
 }
+
 # Count the failing endpoints and the cells on failing paths
 # A cell is on a failing path when one of its output pins has a negative slack,
 # since a pin's slack is that of the worst path through it. The threshold
