@@ -479,6 +479,130 @@ are the same 13 clusters of 15 cells, all free, placed by the same rule next to 
 
 The block's drop of 1.60% leaves less of the 3% budget per rail to your levels than 1.1's 1.39%.
 
+Release 3.0 speed grade
+=======================
+
+Release 3.0 is the 2.0 block closed at 1.2 GHz. Its die, pin shapes and positions, supply straps, ports,
+resets, port contracts, scan chains and function are those of 2.0, so it drops into 2.0's place with no change
+to your floorplan, and the footprint check of its sign-off holds its LEF to 2.0's. Its views come from ``make
+v3-views`` (``build/v3/flow/views/``), and ``make v3-views-check`` holds them to its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Pin
+     - Clock
+     - Rule
+   * - ``clk``
+     - 1.2 GHz (``func``), 100 MHz (``shift``)
+     - Setup uncertainty 30 ps and hold uncertainty 8 ps, as in 2.0.
+   * - ``pclk``
+     - 100 MHz
+     - As in 2.0.
+
+The port delays stay in time, so what remains inside the block shrinks with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+     - Inside the block
+   * - ``w_*``
+     - clk
+     - 0, 400 ps
+     - 0, 400 ps
+     - 403 ps
+   * - ``a_*``, ``r_*``
+     - clk
+     - 0, 500 ps
+     - 0, 500 ps
+     - 303 ps
+   * - ``apb_*``
+     - pclk
+     - 0, 4.5 ns
+     - 0, 4.5 ns
+     - 5.2 ns
+   * - ``scan_*`` in ``func``
+     - clk, pclk
+     - 0, 40% of the period (333.2 ps on ``clk``)
+     - 0, 40% of the period
+     - 60% less uncertainty
+   * - all ports in ``shift``
+     - clk, pclk
+     - 0, 4 ns
+     - 0, 4 ns
+     - 6 ns less uncertainty
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0 at 1.0 GHz
+     - 3.0 at 1.2 GHz
+     - Run of 3.0 (6fdb302)
+   * - worst setup slack at SS, ``func`` / ``shift``
+     - +50.5 ps / +697.7 ps
+     - +31.0 ps / +701.8 ps
+     - Release run of 3.0
+   * - worst hold slack at FF
+     - +7.7 ps
+     - +7.3 ps
+     - Release run of 3.0
+   * - scoreboard loop, worst setup slack at SS
+     - +219 ps
+     - +111 ps
+     - Release run of 3.0, own check
+   * - port register skew
+     - 10.2 ps
+     - 14.6 ps
+     - Release run of 3.0
+   * - ``clk`` insertion at SS (min, mean, max)
+     - 229.6, 240.9, 257.5 ps
+     - 228.0, 244.2, 270.0 ps
+     - Release run of 3.0, clock report
+   * - ``pclk`` insertion at SS (min, mean, max)
+     - 57.0, 58.9, 65.5 ps
+     - 58.2, 60.0, 67.3 ps
+     - Release run of 3.0, clock report
+   * - power at the workload (estimate)
+     - 75.1 mW, of which 54.0 mW in the macros
+     - 90.4 mW, 64.5 mW in the macros
+     - Release run of 3.0
+   * - static IR drop inside the block, worst rail (estimate)
+     - 1.60% (11.2 mV)
+     - 1.88% (13.2 mV)
+     - Release run of 3.0
+   * - SLVT share of the cells
+     - 4.54%
+     - 20.20%
+     - Release run of 3.0, own check
+   * - workload throughput
+     - 96.3% of one tile per 64 cycles
+     - 96.3%
+     - Release run of 3.0
+
+The 2.0 figures are those of the release run of 2.0 (2d5fb0e). The power and drop of 3.0 assume the locked
+macro power at 1.2 GHz (3.6 mW for each 64x256 and 256x128 macro and 0.6 mW for each 64x21), and the block's
+drop leaves less of the 3% budget per rail to your levels than 2.0's.
+
+Choosing between 2.0 and 3.0
+----------------------------
+
+Both fit the same place, with the same pins and supply straps, so the choice is made by the views you link and
+not by the floorplan. Take 3.0 where the memory part streams weights at up to 40.8 GB/s, so that ``clk`` must
+run at 1.2 GHz. Take 2.0 where 1.0 GHz serves. It draws 75.1 mW at the workload against 3.0's 90.4 mW at 1.2
+GHz, and a twentieth of its cells are SLVT against a fifth of 3.0's, so it also leaks less at any clock. 3.0
+also serves at 1.0 GHz, since setup only gains at a longer period and hold does not depend on it. To change
+from one to the other, replace the GDS, LEF, netlist, Liberty models, SPEF and SDC together, and time your level
+again with the new models, because 3.0's paths from and to the ports differ from 2.0's even where the budgets
+are the same.
+
 Spare cells and ECOs
 ====================
 
@@ -515,5 +639,6 @@ Status
 ======
 
 Release 1.1, an ECO on release 1.0, is signed off and released. Release 2.0, the same design in the compact
-outline, is signed off and released (run record Release run of 2.0). The release notes give the commits, the sign-off runs, the
+outline, is signed off and released (run record Release run of 2.0). Release 3.0, 2.0 at 1.2 GHz in the same
+footprint, is signed off and released (run record Release run of 3.0, 6fdb302). The release notes give the commits, the sign-off runs, the
 changes of each release and the known weaknesses.

@@ -2,6 +2,137 @@
 Naxos-GEMV release notes
 ===========================
 
+Release 3.0
+===========
+
+Release 3.0 is the 2.0 block closed at 1.2 GHz (833 ps) at SS, 0.63 V, 100 C with 5% OCV, so that a memory
+part that streams weights at up to 40.8 GB/s can be served. It drops into 2.0's place: the die of 197.64 x
+135.54 um, every pin shape and position, the supply straps, the ports, the function and every other target of
+the specification are those of 2.0. The RTL, testbench and reference model are those of 1.1 and 2.0, with no
+change. It is built from commit 6fdb302, and its figures come from the release run (run record Release
+run of 3.0), which rebuilt the layout of the first sign-off of 3.0 (run record Sign-off of 3.0) byte for byte.
+
+Changes from 2.0
+----------------
+
+* Clock. ``clk`` runs at 833 ps in ``func`` (``constraints/naxos_gemv_v3_func.sdc``, limits
+  ``signoff/naxos_gemv_v3.limits.toml``). The port delays stay in time, the scan ports in ``func`` keep 40% of
+  the period and the clock crossings and reset inputs are bounded to one core period.
+* Synthesis. The 1.1 sources are synthesized against the 3.0 constraints in a folder of their own (35,765
+  cells and 12.3% SLVT, against 34,895 and 6.7% at 1.0 GHz). The flow's repair then takes the SLVT share to
+  20.2% of the placed cells.
+* Pins. Every signal pin is placed and fixed at its 2.0 position before placement, from a table written from
+  the routed 2.0 DEF (``flow/v3/pins_2v0.tcl``), and the pin placer does not run. A footprint check holds the
+  3.0 LEF to the 2.0 LEF and must find a pin that it moves itself.
+* Floorplan, macros, grid, clock tree, scan stitching, spare clusters and global-route reserves are those of
+  2.0. No macro moved, and no RTL change was needed.
+* The power figure is taken from the workload run at 833 ps. The 3.0 configuration lists three registers of
+  the lane valid pipeline under ``[[retimed]]``, since sign-off's rtl check could not pair them in its first
+  run on 3.0. The equivalence checker proves the routed netlist equal to the RTL.
+
+Trials
+------
+
+The routed 2.0 layout missed 833 ps by 116.5 ps at the reducer, with 11,647 cells on failing paths, so a swap of
+its cells to SLVT would have reached 27% of the cells against the cap of 28%. A netlist synthesized at 833 ps
+and the 2.0 flow unchanged (trial 1) met setup at global route and at sign-off (+24.1 ps), but moved 615 of
+the 656 signal pins. Trial 2 fixed the pins at their 2.0 positions. It had 70 gcell edges over the adjusted
+capacity, all with free tracks, against the plan's first bar of 38, and routed with no violation. It is the
+released layout (run record Speed grade trials).
+
+.. image:: v3_trial2_congestion.png
+   :width: 450
+   :alt: Placement of 3.0 with the gcells that global route left over their adjusted capacity
+
+Sign-off
+--------
+
+``make v3-signoff`` signs off 3.0 with ``signoff/naxos_gemv_v3.toml``: the locked 3.0 limits, the 1.1 sources,
+modes, crossings and own checks, and a goal of 26,789 um2 on the die area. ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of 6fdb302, with empty build and home folders, rebuilt the four
+layouts byte for byte and signed off 3.0 with the other levels:
+
+::
+
+   SIGNOFF PASS naxos_gemv_v3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
+checks, the floorplan check and the footprint check passed, and the views were written, read back and held to
+sign-off. In the same run 1.0 and 2.0 passed again, and the 1.1 sign-off failed only its rtl check, on the
+netlist that had passed it in the release runs of 1.1 and 2.0 (run record Release run of 3.0). That failure
+stands in ``signoff/pending`` as a row of the sign-off command, and the equivalence checker's proof of the
+routed 1.1 netlist, repeated in the same run, stands in for it.
+
+=============================================  ===================  ===================
+Figure                                         2.0 at 1.0 GHz       3.0 at 1.2 GHz
+=============================================  ===================  ===================
+setup slack at SS, ``func`` / ``shift``        +50.5 / +697.7 ps    +31.0 / +701.8 ps
+hold slack at FF                               +7.7 ps              +7.3 ps
+scoreboard loop, worst setup slack at SS       +219 ps              +111 ps
+workload throughput                            96.3%                96.3%
+power at the workload (estimate)               75.1 mW              90.4 mW, 64.5 mW in the macros
+static IR drop, worst rail (estimate)          1.60% (11.2 mV)      1.88% (13.2 mV)
+placed cells, cell area                        43,554, 7,115 um2    44,655, 7,218 um2
+SLVT share                                     4.54% of cells       20.20% of cells
+port register skew                             10.2 ps              14.6 ps
+=============================================  ===================  ===================
+
+No timing violation was left on the routed layout, so the timing ECO stage (``make v3-eco``) had nothing to
+fix and was not run.
+
+Views
+-----
+
+``make v3-views`` writes the views of 3.0 into ``build/v3/flow/views/`` and reads each one back, and ``make
+v3-views-check`` holds the constraints and the timing models to the 3.0 sign-off. The functional constraints
+and the timing models are those of 833 ps. The sizes are those of the release run.
+
+=========================  ===========  ===================================================================
+File                       Bytes        Content
+=========================  ===========  ===================================================================
+``naxos_gemv.gds``          71,457,524  layout with the SRAM cells merged by name (empty)
+``naxos_gemv.lef``             101,356  abstract of the 197.64 x 135.54 um outline, 656 signal pins
+``naxos_gemv_slow.lib``      1,615,111  timing model of ``func`` at SS, 833 ps
+``naxos_gemv_fast.lib``      1,615,838  timing model of ``func`` at FF
+``naxos_gemv.v``             5,623,176  final netlist with scan chains and spare cells
+``naxos_gemv_slow.spef``    75,229,207  parasitics of the layout flow's extraction
+``naxos_gemv_fast.spef``    75,229,207  the same file, since the rules hold one process corner
+``naxos_gemv_func.sdc``        294,794  stand-alone constraints of the functional mode at 833 ps
+``naxos_gemv_shift.sdc``       295,369  stand-alone constraints of the scan shift mode
+=========================  ===========  ===================================================================
+
+Known weaknesses
+----------------
+
+Those of 2.0 hold. In addition:
+
+* A fifth of the cells are SLVT (20.2%, against the cap of 28%), so the block leaks more than 2.0.
+* Hold at FF keeps 7.3 ps after the 8 ps uncertainty, 0.4 ps less than 2.0.
+* The synchronizers' first stages have 167 ps less time to resolve than at 1.0 GHz. The kit's Liberty gives
+  no resolution time constant, so no MTBF is computed.
+* The global router still counts 70 edges over its adjusted capacity at merge1's and merge3's pin edges, all
+  with free tracks. Detailed routing ends with no violation.
+* Sign-off's rtl check does not give the same verdict on the same netlist in every run. In the runs where it
+  failed (the first sign-off of 3.0, and 1.1 in the release run of 3.0) it read the RTL through an optimized
+  pass and searched with a conflict limit of 100 instead of 3,000, found no partner for three registers of the
+  lane valid pipeline and then counted 25 row accumulator registers as different. The 3.0 configuration lists
+  the three under ``[[retimed]]``, whose reason names the 833 ps netlist, although the 1.1 netlist showed the
+  same failure. The equivalence checker's proof of each routed netlist covers them.
+* The design description gives the bench 1 ns, so the bench, mutants, coverage and gate runs of 3.0 run at 1.0
+  GHz, and only the power workload runs at 833 ps. None of them has cell delays.
+
+Rebuilding release 3.0
+----------------------
+
+::
+
+   mkdir -p /var/cache/naxos_build && ln -s /var/cache/naxos_build build
+   make v3-signoff
+
+This lays out 3.0 from the patched sources, synthesized at 833 ps, and signs it off. The footprint check reads
+the 2.0 LEF, which ``make v2-views`` writes first. ``make signoff`` builds and signs off 1.0, 1.1, 2.0 and 3.0 in one
+run. ``make v3-trial-report`` reruns a trial at placement and global route.
+
 Release 2.0
 ===========
 

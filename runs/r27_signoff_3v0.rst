@@ -46,6 +46,14 @@ The power at the workload is 90.4 mW, of which 64.5 mW in the macros and 1.44 mW
 first run had passed, so between the two runs every check of the 3.0 configuration passed once on this layout.
 The release run of 3.0 repeats them all in one run.
 
+The release run later showed that the rtl failure does not come from the 833 ps synthesis. There the 1.1
+level, whose netlist had passed the same check in the release runs of 1.1 and 2.0, failed it with the same 26
+registers and the same three unpaired names. In both failing runs the check had read the RTL through an
+optimized pass (a folder ``read_slang-optimised``) and run its SAT search with a conflict limit of 100
+(``abc.log``: ``&fraig -x -C 100; &sat -a -z -C 100``), against 3,000 in every passing run. The
+``[[retimed]]`` entry stays in the 3.0 configuration, but its reason, which names the netlist synthesized at
+833 ps, is narrower than the cause.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28

@@ -372,6 +372,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - placed 3.0 only
+   * - `Release run of 3.0 <r29_release_run_3v0.rst>`_
+     - 6fdb302
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 2.0 and 3.0, 1.1 failed sign-off's rtl check only (pending, tool:); own checks, views, path reports and the footprint check pass
+     - +31.0 ps (3.0)
+     - 0
+     - +7.3 ps (3.0)
+     - n/a
+     - 0
+     - die 26,788 um2, cells 7,218 um2 (3.0)
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
