@@ -67,9 +67,16 @@ The failure is listed in ``signoff/pending`` as a row of the sign-off command (`
 ``tool:``), with that proof standing in. The 1.1 own checks (8 of 8), its views, views check and path report
 passed in this run as before.
 
-A second sign-off of 1.1 (``signoff run signoff/naxos_gemv_eco.toml --release`` with its own ``--out``) was
-started in the same checkout on the same layouts when the first had failed. Its rtl check was again on the path
-with a conflict limit of 100 and had not ended when this record was written, so it counts for nothing here.
+A second sign-off of 1.1 (``signoff run signoff/naxos_gemv_eco.toml --release -j 8`` with its own ``--out``)
+was started in the same checkout on the same layouts when the first had failed. Its rtl check passed the same
+netlist, with no point left unproved after a search at a conflict limit of 3,000 and no optimized read of the
+RTL::
+
+   PASS  rtl          6 of 6 items passed, 3142 s
+
+That run had passed 25 checks, none failed, when this record was written, and its mutants, faults, drc, ir,
+goals and record checks were still running. Since no single run of 1.1 at this commit has passed every check,
+the pending row stays.
 
 The 3.0 views of this run, in bytes:
 
