@@ -1423,7 +1423,7 @@ Starting point
 --------------
 
 The routed 2.0 layout, timed with sign-off's parasitics against the 3.0 constraints (``make path-report`` with
-``constraints/naxos_gemv_v3_func.sdc``, run record Speed grade trials), misses setup at SS by 116.5 ps. 1,126
+``constraints/naxos_gemv_v3_func.sdc``, run record Speed grade trials, 31b251d), misses setup at SS by 116.5 ps. 1,126
 endpoints fail, and 11,647 of its 43,554 cells lie on a failing path, 1,871 of them already SLVT. Swapping
 every one of them to SLVT would give 11,754 SLVT cells (27.0%), just under the cap of 28%, so a swap of the 2.0
 netlist alone is not the plan.
@@ -1581,7 +1581,7 @@ Synthesis at 833 ps
    builds the adders and the lane trees for the shorter clock and takes SLVT cells where it needs them. At
    1.0 GHz synthesis gave 34,895 cells with 6.7% SLVT, and at 833 ps it gives 35,765 cells with 12.3% SLVT,
    0.35% more cell area, and estimates the clock missed by 1 ps before any layout repair. A first layout of
-   that netlist with the 2.0 flow unchanged (trial 1) met setup at global route by 11.4 ps, with 18.5% SLVT
+   that netlist with the 2.0 flow unchanged (trial 1, 31b251d) met setup at global route by 11.4 ps, with 18.5% SLVT
    and the loop at +75 ps, and is the baseline of the trials.
 
 Threshold voltage
@@ -1684,7 +1684,7 @@ flow's repair, no useful skew, no macro move and no RTL change was needed.
 
    * - Item
      - Plan
-     - Release 3.0 (Sign-off of 3.0)
+     - Release 3.0 (Release run of 3.0, 6fdb302)
    * - setup at SS, ``func``
      - zero or better
      - +31.0 ps, at the reducer
@@ -1711,8 +1711,8 @@ flow's repair, no useful skew, no macro move and no RTL change was needed.
      - 90.4 mW, 1.88%
 
 The worst path of each kind on the 3.0 layout, with sign-off's parasitics, is in ``build/v3/paths/paths.txt``
-(``make v3-path-report``). The reducer (+31.0 ps), the weights to the lanes (+35.3 ps), the result input
-(+35.4 ps) and the row accumulator (+39.7 ps) are the tightest kinds.
+(``make v3-path-report``, Release run of 3.0, 6fdb302). The reducer (+31.0 ps), the weights to the lanes
+(+35.3 ps), the result input (+35.4 ps) and the row accumulator (+39.7 ps) are the tightest kinds.
 
 Throughput
 ==========

@@ -363,6 +363,15 @@ iteration, all with free tracks.
      - 70
      - 0
      - die 26,788 um2, cells 7,218 um2
+   * - `Sign-off of 3.0, rerun of rtl, power and ir <r27_signoff_3v0.rst>`_
+     - cbf21e9
+     - signoff --only rtl,power,ir --record with the 833 ps workload and the [[retimed]] entry; all three pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 90.44 mW, 1.88% IR drop
    * - `CI with four levels <r28_ci_four_levels.rst>`_
      - cbf21e9
      - make ci from a clean clone, 998 s (16.6 min), passed
@@ -381,6 +390,15 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 26,788 um2, cells 7,218 um2 (3.0)
+   * - `Second 1.1 sign-off at 6fdb302 <r29_release_run_3v0.rst>`_
+     - 6fdb302
+     - signoff --release of 1.1 on the release run's layouts; rtl passed on the same netlist; faults and record still running at the record
+     - slack check passed
+     - n/a
+     - slack check passed
+     - n/a
+     - 0
+     - not finished
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
