@@ -59,9 +59,8 @@ layouts byte for byte and signed off 3.0 with the other levels:
 The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
 checks, the floorplan check and the footprint check passed, and the views were written, read back and held to
 sign-off. In the same run 1.0 and 2.0 passed again, and the 1.1 sign-off failed only its rtl check, on the
-netlist that had passed it in the release runs of 1.1 and 2.0 (run record Release run of 3.0). That failure
-stands in ``signoff/pending`` as a row of the sign-off command, and the equivalence checker's proof of the
-routed 1.1 netlist, repeated in the same run, stands in for it.
+netlist that had passed it in the release runs of 1.1 and 2.0 (run record Release run of 3.0). A second sign-off
+of 1.1 from the same checkout and layouts passed every check under the release bars, the rtl check included.
 
 =============================================  ===================  ===================
 Figure                                         2.0 at 1.0 GHz       3.0 at 1.2 GHz

@@ -63,20 +63,24 @@ the same run the equivalence checker proved the routed 1.1 netlist equal to the 
 
    Verdict: EQUIVALENT (exit 0)                  (1.1 routed netlist against the patched RTL, scan_en at 0)
 
-The failure is listed in ``signoff/pending`` as a row of the sign-off command (``naxos_gemv_eco:rtl:registers``,
-``tool:``), with that proof standing in. The 1.1 own checks (8 of 8), its views, views check and path report
+The 1.1 own checks (8 of 8), its views, views check and path report
 passed in this run as before.
 
 A second sign-off of 1.1 (``signoff run signoff/naxos_gemv_eco.toml --release -j 8`` with its own ``--out``)
-was started in the same checkout on the same layouts when the first had failed. Its rtl check passed the same
-netlist, with no point left unproved after a search at a conflict limit of 3,000 and no optimized read of the
-RTL::
+was started in the same checkout on the same layouts when the first had failed, and took 88 minutes. Its rtl
+check passed the same netlist, with no point left unproved after a search at a conflict limit of 3,000 and no
+optimized read of the RTL::
 
    PASS  rtl          6 of 6 items passed, 3142 s
 
-That run had passed 25 checks, none failed, when this record was written, and its mutants, faults, drc, ir,
-goals and record checks were still running. Since no single run of 1.1 at this commit has passed every check,
-the pending row stays.
+The second run then passed every check under the release bars, the frozen check, the three withheld-fix faults
+and the record included::
+
+   SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+So 1.1 signs off again at this commit in a second run from it, and the pending row that the first failure had
+opened was removed. Its figures equal those of the release run of 1.1 at b1eee2f (setup +49.6 ps at SS,
+hold +9.6 ps at FF, 76.0 mW).
 
 The 3.0 views of this run, in bytes:
 

@@ -383,7 +383,7 @@ iteration, all with free tracks.
      - placed 3.0 only
    * - `Release run of 3.0 <r29_release_run_3v0.rst>`_
      - 6fdb302
-     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 2.0 and 3.0, 1.1 failed sign-off's rtl check only (pending, tool:); own checks, views, path reports and the footprint check pass
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 2.0 and 3.0, 1.1 failed sign-off's rtl check only; own checks, views, path reports and the footprint check pass
      - +31.0 ps (3.0)
      - 0
      - +7.3 ps (3.0)
@@ -392,13 +392,13 @@ iteration, all with free tracks.
      - die 26,788 um2, cells 7,218 um2 (3.0)
    * - `Second 1.1 sign-off at 6fdb302 <r29_release_run_3v0.rst>`_
      - 6fdb302
-     - signoff --release of 1.1 on the release run's layouts; rtl passed on the same netlist; faults and record still running at the record
-     - slack check passed
-     - n/a
-     - slack check passed
+     - signoff --release of 1.1 on the release run's layouts, SIGNOFF PASS with 31 checks, rtl included
+     - +49.6 ps (1.1)
+     - 0
+     - +9.6 ps (1.1)
      - n/a
      - 0
-     - not finished
+     - die 34,129 um2 (1.1)
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
