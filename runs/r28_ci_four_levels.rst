@@ -44,5 +44,6 @@ empty environment and home folder while the release run of 3.0 built its layouts
 taken. The 1.0 function checks are now the longest part: their three bench builds of the simulator compile one
 large file each, and they slow down when the parts share the cores. The patched bench cannot go below about
 10 minutes, its top file's compile time. The netlists of 1.0, the patched sources and 3.0, and the placed 3.0
-DEF, were the same byte for byte in each clone. ``make ci SIGNOFF=false`` still ran every part and failed with
+DEF, were the same byte for byte in each clone. CI passed again on 55268de in 1311 s under ``.ci/run`` with an
+empty environment and home folder, with a full sign-off of 1.1 running beside it. ``make ci SIGNOFF=false`` still ran every part and failed with
 exit 2.
