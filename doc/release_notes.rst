@@ -10,7 +10,8 @@ part that streams weights at up to 40.8 GB/s can be served. It drops into 2.0's 
 135.54 um, every pin shape and position, the supply straps, the ports, the function and every other target of
 the specification are those of 2.0. The RTL, testbench and reference model are those of 1.1 and 2.0, with no
 change. It is built from commit 6fdb302, and its figures come from the release run (run record Release
-run of 3.0), which rebuilt the layout of the first sign-off of 3.0 (run record Sign-off of 3.0) byte for byte.
+run of 3.0), which rebuilt the layout of the first sign-off of 3.0 byte for byte. That first sign-off ran with
+``--record`` and wrote the record (run record Sign-off of 3.0).
 
 Changes from 2.0
 ----------------
@@ -49,18 +50,22 @@ Sign-off
 
 ``make v3-signoff`` signs off 3.0 with ``signoff/naxos_gemv_v3.toml``: the locked 3.0 limits, the 1.1 sources,
 modes, crossings and own checks, and a goal of 26,789 um2 on the die area. ``make signoff
-SIGNOFF_ARGS=--release`` on a fresh clone of 6fdb302, with empty build and home folders, rebuilt the four
-layouts byte for byte and signed off 3.0 with the other levels:
+SIGNOFF_ARGS=--release`` on a fresh clone of 6fdb302, with empty build and home folders, rebuilt the 1.0, 1.1,
+2.0 and 3.0 layouts to the DEFs of their earlier runs byte for byte (3.0 at md5 77f2cb13, the layout of the
+sign-off of 3.0) and signed off 3.0 with the other levels:
 
 ::
 
    SIGNOFF PASS naxos_gemv_v3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
-checks, the floorplan check and the footprint check passed, and the views were written, read back and held to
-sign-off. In the same run 1.0 and 2.0 passed again, and the 1.1 sign-off failed only its rtl check, on the
-netlist that had passed it in the release runs of 1.1 and 2.0 (run record Release run of 3.0). A second sign-off
-of 1.1 from the same checkout and layouts passed every check under the release bars, the rtl check included.
+checks, the floorplan check and the footprint check against the 2.0 LEF passed, the views were written, read
+back and held to sign-off, and the path report ran. In the same run 1.0 and 2.0 passed again, with 29 checks
+each as for 3.0, the record and the goals included. The 1.1 sign-off failed only its rtl check and passed its
+other 30, on the netlist that had passed rtl in the release runs of 1.1 and 2.0 (run record Release run of
+3.0). The equivalence checker proved that routed netlist equal to the patched RTL again in the same run. A
+second sign-off of 1.1 from the same checkout and layouts passed every check under the release bars, the rtl
+check included, so the check's verdict changes from run to run on the same netlist.
 
 =============================================  ===================  ===================
 Figure                                         2.0 at 1.0 GHz       3.0 at 1.2 GHz
@@ -119,6 +124,8 @@ Those of 2.0 hold. In addition:
   same failure. The equivalence checker's proof of each routed netlist covers them.
 * The design description gives the bench 1 ns, so the bench, mutants, coverage and gate runs of 3.0 run at 1.0
   GHz, and only the power workload runs at 833 ps. None of them has cell delays.
+* The SDC entry of the 3.0 flow names the 1.0 functional constraints, which the 3.0 mode does not use.
+  Sign-off notes it.
 
 Rebuilding release 3.0
 ----------------------
@@ -141,7 +148,8 @@ target of the specification is held, apart from the rule that sized the 1.0 outl
 utilization, which no outline of 29,000 um2 or less can keep. Chip integration places it anew, since its
 footprint and pin positions change. It is built from commit 2d5fb0e, and every figure below comes from that
 commit's release run (run record Release run of 2.0), which rebuilt the layout of the first sign-off of 2.0
-(run record Sign-off of 2.0) byte for byte.
+byte for byte. That first sign-off ran with ``--record`` and wrote the record (run record Sign-off of 2.0),
+and ``doc/layout_v2.png`` shows the layout.
 
 Changes from 1.1
 ----------------
@@ -158,7 +166,8 @@ Changes from 1.1
   within 3 points, against 56% in 1.0.
 * Grid, clock tree, scan stitching, spare clusters and every other flow script are those of 1.0. The grid keeps
   its straps and pitches, and the spare clusters follow the new placement.
-* The RTL is unchanged: 2.0 synthesizes the 1.1 sources, so it shares 1.1's netlist and function checks.
+* The RTL is unchanged: 2.0 synthesizes the 1.1 sources (34,895 cells), so it shares 1.1's netlist and
+  function checks.
 
 Trials
 ------
@@ -169,7 +178,8 @@ crossed the merge block. Regions that held lanes and reducer cells in place acte
 placement and made it worse. Wider pair channels, taken from the centre channel, and a 15% reserve on the
 upper layers brought the overflow under the 38 edges with which 1.0 routed clean. 200.88 and 197.64 um then
 routed with no violation, and 194.40 um overflowed in its narrower pair channels. ``doc/v2_congestion.png``
-marks the gcells that stay over at 197.64 um.
+marks the gcells that stay over at 197.64 um (trial 7), ``doc/v2_trial7_placement.png`` shows trial 7's
+placement, and ``doc/v2_trial8_congestion.png`` marks the overflow of trial 8.
 
 .. image:: v2_congestion.png
    :width: 450
@@ -181,7 +191,9 @@ Sign-off
 ``make v2-signoff`` signs off 2.0 with its own configuration, ``signoff/naxos_gemv_v2.toml``: the locked
 limits, the 1.1 sources, modes, crossings and own checks, and a goal of 26,789 um2 on the die area beside the
 locked one of 34,129 um2. ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 2d5fb0e, with empty
-build and home folders, signed off the three levels:
+build and home folders, rebuilt the 1.0, 1.1 and 2.0 layouts to the DEFs of their earlier runs byte for byte
+and signed off the three levels, with 29 checks for 1.0 and for 2.0 (the die-area goal of 26,789 um2 and the
+record included) and 31 for 1.1:
 
 ::
 
@@ -189,9 +201,9 @@ build and home folders, signed off the three levels:
    SIGNOFF PASS naxos_gemv_v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-The routed netlist was proved equal to the 1.1 RTL with ``scan_en`` held at 0, all eight of the project's own
-checks and the floorplan check passed, and the views were written, read back and held to sign-off. No timing
-violation was left for the timing ECO stage.
+For each level the routed netlist was proved equal to its RTL with ``scan_en`` held at 0 (the 1.1 RTL for
+2.0), all eight of the project's own checks passed, and the views were written, read back and held to
+sign-off. The floorplan check of 2.0 passed, and no timing violation was left for the timing ECO stage.
 
 =============================================  ===================  ===================
 Figure                                         1.1                  2.0
@@ -315,7 +327,8 @@ long new branches, so their change is metal only. F2 did not fit the spares with
 cluster holds 9 logic cells against its 15 gates, and the spread branches broke the slew limit. Its 16 cells
 are therefore new cells in the sites of 138 fill cells beside the snapshot registers, with every other cell
 locked. No 1.0 cell moved or changed size, 81 nets were rerouted, and 170 spares remain free. The run record
-The 1.1 ECO on the routed 1.0 layout gives the details, and ``doc/eco_area.png`` shows the changed area.
+The 1.1 ECO on the routed 1.0 layout gives the details. ``doc/eco_area.png`` shows the changed area with the
+rerouted nets, the used spares and the new cells marked, and ``doc/eco_block.png`` the whole block.
 
 .. image:: eco_area.png
    :width: 450
@@ -334,10 +347,13 @@ the 1.0 DEF and the ECO's own goals.
    SIGNOFF PASS naxos_gemv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-The routed netlist was proved equal to the patched RTL with ``scan_en`` held at 0, all eight of the project's
-own checks passed, the floorplan check counted 25 spares used and 170 free, the views were written and read
-back, ``make eco-views-check`` held them to sign-off, and the path report ran. Each of the configuration's
-three faults, which withholds one fix, failed the bench.
+For both releases the routed netlist was proved equal to its RTL with ``scan_en`` held at 0 (the patched RTL
+for 1.1), all eight of the project's own checks passed, the views were written, read back and held to
+sign-off, and the path report ran. For 1.1 the floorplan check counted 25 spares used and 170 free, and
+``make eco-views-check`` held the views to sign-off. The 31 checks of 1.1 include the frozen check against the
+1.0 DEF, the record and the configuration's three faults, each of which withholds one fix and failed the
+bench. The release run of 2.0 at 2d5fb0e rebuilt both layouts to the same DEF md5 sums (8adc2a1b and
+d1a66518) and signed both off again.
 
 =============================================  ===================================
 Figure                                         1.1
@@ -400,9 +416,10 @@ Those of 1.0 below still hold, apart from the three faults. In addition:
 * The patch is checked by simulation and proved by the equivalence checks, not by the finder itself.
 * The 1.1 RTL changes the mutant draw. Mutant 10 of the 1.1 draw, which inverts ``~err_ack`` in the APB side's
   error set term, survived ECO sign-off run 1. A bench case added since clears RANGE while its handshake is
-  still under way, with ``clk`` at 100 ns for that job, and catches it. The three reducer mutants of 1.0
-  survive as 105, 107 and 109, and are proved equal to the RTL for core resets of two cycles or more (run
-  record Proof of the steady slice count).
+  still under way, with ``clk`` at 100 ns for that job, and catches it. During that job it checks no bound in
+  ``pclk`` cycles (run record Testbench cases for mutant 10 and the open 1.1 cases). The three reducer mutants
+  of 1.0 survive as 105, 107 and 109, and are proved equal to the RTL for core resets of two cycles or more
+  (run record Proof of the steady slice count).
 * A core reset of one ``clk`` cycle, shorter than the interface allows, can raise ``r_valid`` over an empty
   output buffer, which then gives eight stale beats. It is outside the specification and has no test.
 * The ``[frozen]`` table of ``signoff/naxos_gemv_eco.toml`` excepts every fill cell and every spare flop by
@@ -428,7 +445,12 @@ Release 1.0
 
 Release 1.0 is the first hand-off of Naxos-GEMV, the split-K matrix-vector engine with four lanes, hardened
 flat on ASAP7 at 1.0 GHz at SS in a die of 225.72 x 151.20 um (34,129 um2). It is built from commit 5f4bd0d. Every figure below comes from that commit's release run (run record Release run),
-and the integration notes tell you how to place and connect the block.
+and the integration notes tell you how to place and connect the block. ``doc/layout.png`` shows the layout,
+which 1.1 keeps.
+
+The RTL was frozen at e2e7e9e with LANES = 4, and the outline was fixed then at 225.72 x 151.20 um (34,129 um2,
+aspect 1.49) with a core of 221.40 x 146.88 um, sized from the 56% starting utilization. Later RTL commits
+change only the assertions, and synthesis gives the same netlist (35,031 cells).
 
 Sign-off
 --------
@@ -505,7 +527,8 @@ Known weaknesses
 * The trials that reset a domain during an error handshake reach their windows through fixed timing. A change
   of the RTL's latencies could move them out of their windows without a failure.
 * The scoreboard pipeline model is cut to a window of 2 slots, 3 groups and 2 slices, and leaves out a second
-  reuse of a slot, the three-lane decision point, resets and the ingress count.
+  reuse of a slot, the three-lane decision point, resets and the ingress count (Model checking, section
+  Scoreboard pipeline model).
 * The reducer holds about a quarter of the cells, mostly in its tree storage, and is the first place to look
   for area.
 

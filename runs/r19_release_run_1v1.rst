@@ -36,8 +36,9 @@ The rest of the target passed for both releases:
    handoff: the shift constraints give sign-off's timing at FF
    path report: PASS shift FF, 3 kinds
 
-The two equivalence lines shorten the checker's verdicts, both equivalent with exit status 0. ``tools/logs/eqcheck.txt``
-quotes the same verdicts from the later release run at b1eee2f, whose layouts are these byte for byte.
+The two equivalence lines shorten the equivalence checker's verdicts, both equivalent with exit status 0. The
+equivalence checker's log excerpts in ``tools/`` quote the same verdicts from the later release run at b1eee2f,
+whose layouts are these byte for byte.
 
 Both reports give ``"release": true``. The 1.1 own checks gave 9,653 scan flops through all chains and a
 scoreboard loop slack of +207 ps. The 1.1 views equal those of the ECO sign-off run 1 build byte for byte, but

@@ -46,7 +46,8 @@ The rest of the target, for both releases:
    handoff: the shift constraints give sign-off's timing at FF
    path report: PASS shift FF, 3 kinds
 
-The two equivalence lines stand for the checker's verdicts, which ``tools/logs/eqcheck.txt`` quotes.
+The two equivalence lines stand for the equivalence checker's verdicts, which the equivalence checker's log
+excerpts in ``tools/`` quote.
 
 Not checked
 -----------
