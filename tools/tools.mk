@@ -15,6 +15,11 @@ export CTS_SKEW_ARGS ?= -max_skew 40
 # Four-state simulation. Append the sources, --top and --seed.
 SIM_FOUR_STATE = $(POPPY) sim --threads 4
 
+# Port trace of two RTL copies under one bench. Append the sources, --top and --seed.
+# It runs in four states, because a two-state build starts each copy from its own random values and the two
+# differ before reset.
+SIM_PORT_TRACE = $(SIM_FOUR_STATE)
+
 # Gate-level simulation adds the cell models and drops the timing checks.
 SIM_GATES = $(SIM_FOUR_STATE) -nospecify $(CELL_MODELS)
 
@@ -117,3 +122,18 @@ mutant-proofs-checker:
 	EQCHECK="$(EQCHECK)" GATESYN="$(GATESYN)" LIBRARIES="$(CELL_LIBS) $(MACRO_LIBS)" \
 	MUTANT_CHECKER_BUDGET=$(MUTANT_CHECKER_BUDGET) MUTANT_CHECKER=tools/mutant_checker.sh \
 	MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) MUTANT_PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) scripts/mutant_proofs.sh
+
+# Equivalence of the 3.1 RTL with the 1.1 RTL
+# The whole top is tried with the macros as boxes, where their clock pins differ, and with the macros built from
+# their simulation models. Each SRAM wrapper is then proved on its own with its model and the clock gate taken as
+# an enable, and the target passes on either proof.
+V31_EQUIV_RTL_DIR ?= build/v31/equiv-rtl
+EQUIV_RTL_BUDGET ?= 1500
+
+.PHONY: v31-equiv-rtl
+
+v31-equiv-rtl:
+	$(MAKE) --no-print-directory v31-synth V31_SOURCES=$(V31_SOURCES)
+	GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	EQUIV_RTL_BUDGET=$(EQUIV_RTL_BUDGET) tools/equiv_rtl.sh $(V31_EQUIV_RTL_DIR) $(ECO_SRC) $(V31_SRC) \
+	  $(V31_SYNTH_DIR)/naxos_gemv.v $(V31_SYNTH_DIR)/stages
