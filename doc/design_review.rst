@@ -488,3 +488,132 @@ input (330 ps of its 433 ps for cells and wire), an SRAM read into a register (a
 833 ps, the SLVT arithmetic (27.0% if every cell of a failing path were swapped), the bandwidth of 40.8 GB/s,
 the static drop of about 1.9%, and the constraints against the limits: every figure that follows the clock
 changed and no other did, and no multicycle or false path lies inside ``clk``.
+
+Review of the 3.1 power recovery
+================================
+
+Release 3.1 gates the SRAM clocks of 3.0, so its plan (specification, section Power recovery (release 3.1)) was
+reviewed by a reviewer with no part in it, given the requirements and the plan alone. The review worked an access
+in the first cycle after a gate opens, a read and a write meeting on one merge macro, a core reset with a gate
+open, scan shift and capture, and hold at FF on the SRAM inputs and gate enables, and recomputed the power,
+timing and IR budgets. Trials 1 and 2 had run before the review, trial 1 as the measurement of the gate alone.
+Each fault was fixed in the plan before trial 3, the released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan says two bench runs fail at 833 ps and points to a section that did not exist. Sign-off runs the
+       bench at 833 ps, so 3.1 cannot pass with those runs failing, and the plan named neither the runs nor
+       their cause.
+     - serious
+     - Section Known misses at 833 ps names the two runs and their cause in the locked bench's timing. They and
+       the coverage, mutant and gate runs that need them stand in ``signoff/pending``. Coverage and mutants of
+       the 3.1 sources are judged at 1 ns as well.
+     - run record Bench at 833 ps; ``make v31-function-1ns``; the port-trace comparison in every run
+   * - P2
+     - 4.3 million data toggles on each bank and 0.52 million on each merge macro at 0.013 pJ give 4.8 mW, not
+       the "under 0.01 mW" that the plan took for the data-hold lever.
+     - minor
+     - The plan states both: sign-off charges the SRAM input pins under 0.01 mW, while the pin tables would
+       give 4.8 mW. The lever is valued on both and named the first one to take if the macros' input energy is
+       confirmed.
+     - run record Power breakdown of 3.0 (inputs column)
+   * - P3
+     - The units listed under logic add to 11.04 mW, not 11.40.
+     - minor
+     - The 0.38 mW of the block scalers, merge buffer and the rest is listed.
+     - run record Power breakdown of 3.0
+   * - P4
+     - The bar's power estimate scaled 3.0's clock pin power by the enabled cycles, which the gates do not
+       change, so every trial got 71.2 mW and the test could not fail.
+     - minor
+     - The estimate is dropped from the bar. Each trial that meets the timing bar is routed and measured by
+       sign-off's power check.
+     - run record Power recovery trials
+   * - P5
+     - The drop estimate of 1.5% credits the gating, but the worst rail lies at the scale macros beside the
+       banks, which are enabled on 94.2% of the cycles.
+     - minor
+     - The plan expects about 1.8% to 1.9%, near 3.0's 1.88%.
+     - the ir check of the sign-off of 3.1
+   * - P6
+     - The 20 ps recovery margin was justified by trial 1's gain from global route to sign-off, which bounds no
+       loss.
+     - minor
+     - The plan says the margin was not derived from a per-endpoint comparison, and sign-off's setup check
+       decides.
+     - the slack check of the sign-off of 3.1
+   * - P7
+     - The enable budget left out clock-to-output and derate, and "one level more" was not shown to make up the
+       gate's delay, while a late SRAM clock eats the inputs' hold at FF.
+     - minor
+     - The budget is about 520 ps. The plan requires each macro's clock offset to stay negative at SS and FF,
+       as the clock report gives it.
+     - the clock report of 3.1 (SRAM offsets at SS and FF)
+   * - P8
+     - The Resets section said every clock gate opens during reset, which the SRAM gates do not.
+     - minor
+     - Resets names the SRAM gates as the exception.
+     - specification, section Resets
+   * - P9
+     - The Scan and Clock gating sections said every gate takes ``scan_en`` and is an x1 cell with a registered
+       enable.
+     - minor
+     - Both sections name the SRAM gates, their tied-low test enable and their x4 size.
+     - specification, sections Scan and Clock gating
+   * - P10
+     - A mutant that holds an SRAM gate's enable at 1 behaves as 3.0 at every port, so no bench run can kill it.
+     - minor
+     - None in the design. The mutant check replaces such a mutant by a proof that no output changes (a
+       power-saving enable whose extra edges nothing uses). Mutants that hold a gate shut or invert its clock
+       are caught by the bench.
+     - the mutant check of ``make v31-function-1ns``
+
+Findings of the review of 3.0
+=============================
+
+The 3.0 release was reviewed after it landed. Its four findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - H1
+     - The 3.0 ``[[retimed]]`` entry names three lane valid registers that synthesis kept under their own
+       names, and sign-off's register check paired them in some runs and not in others.
+     - serious
+     - 3.1's configuration has no ``[[retimed]]`` entry. The cause, as far as the records show it, is
+       described in the specification, section Power recovery (release 3.1), Register names, and in the run
+       record Release run of 3.1.
+     - the rtl check of the release run of 3.1
+   * - H2
+     - 3.0's design description ran the bench at 1 ns, so the bench never saw the grade's clock and its 12:1
+       ratio to ``pclk``.
+     - serious
+     - The locked bench was run at 833 ps on the 3.0 sources (``make v3-bench-833``). Two runs fail, on the
+       3.1 sources alike, and are listed misses of 3.0 and pending rows of 3.1. 3.1's design description runs
+       the bench at 833 ps.
+     - run record Bench at 833 ps
+   * - H3
+     - The README had 391 lines and retold each release run.
+     - minor
+     - The README keeps the design, picture, targets, status, building, tools and layout; the history moved
+       to the release notes.
+     - README
+   * - H4
+     - Two run records of 1.1 named the equivalence checker by its tool name outside ``tools/``.
+     - minor
+     - Both speak of the equivalence checker's log excerpts.
+     - run records Release run of 1.1 and Release run of 1.1 at b1eee2f

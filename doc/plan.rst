@@ -372,8 +372,10 @@ Resets
 
 Every register resets synchronously, because the ASAP7 scan flops have no asynchronous reset. Each reset pin
 goes through ``naxos_reset_sync``, which asserts within two edges of its clock after the pin falls and releases
-two edges after the pin rises. The clocks must run during reset. Every clock gate opens while its domain's reset
-is asserted (its enable is the registered enable OR the reset), so gated registers take their reset value.
+two edges after the pin rises. The clocks must run during reset. Every clock gate of a register group opens while
+its domain's reset is asserted (its enable is the registered enable OR the reset), so gated registers take their
+reset value. The SRAM clock gates of release 3.1 have no reset term: they follow the macro's chip enable, which
+is low during a core reset.
 
 The two synchronizer flops and the flop that makes ``rst_core`` hold the active-low level and have no reset
 of their own. A simulation that starts with every flop at 0 therefore starts in reset in both domains. One
@@ -505,7 +507,8 @@ Scan
 
 Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` registers,
 balanced in length, and chain 7 holds the ``pclk`` registers, so no chain crosses a clock. ``scan_en`` drives
-the scan enable of every flop and the test enable of every clock gate. The chains are inserted and stitched in
+the scan enable of every flop and the test enable of every register group's clock gate. The SRAM clock gates of
+release 3.1 have their test enable tied low, since no chain passes through a macro. The chains are inserted and stitched in
 the layout flow, and the RTL ties ``scan_out`` low. While ``scan_en`` is 1 the reset pins have no effect,
 because all registers, the reset synchronizers included, take their scan input.
 
@@ -515,7 +518,8 @@ Clock gating
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``naxos_clock_gate``, each driven from a registered enable.
 They gate the activation scale flops, the activation word register, the lane pipelines, the row accumulators,
 the staging register, the reducer's leaf and stack registers, the CFG register and, with three lanes, the
-sequencer's copy of the previous activation word.
+sequencer's copy of the previous activation word. Release 3.1 adds one gate in each SRAM wrapper, enabled by the
+macro's chip enable, which the layout sizes to x4 (see Power recovery (release 3.1)).
 
 Memories
 ========
@@ -1713,6 +1717,265 @@ flow's repair, no useful skew, no macro move and no RTL change was needed.
 The worst path of each kind on the 3.0 layout, with sign-off's parasitics, is in ``build/v3/paths/paths.txt``
 (``make v3-path-report``, Release run of 3.0, 6fdb302). The reducer (+31.0 ps), the weights to the lanes
 (+35.3 ps), the result input (+35.4 ps) and the row accumulator (+39.7 ps) are the tightest kinds.
+
+Power recovery (release 3.1)
+============================
+
+Release 3.1 is release 3.0 with less power: the same function, ports, clock (833 ps at SS), die, pins and
+floorplan, and every other target of 3.0, at no more than 76.8 mW at the workload, 15% below 3.0's 90.4 mW.
+It replaces 3.0 in the same place on the chip.
+
+Power here is the figure that sign-off measures: the Liberty power of every cell and macro at TT, with the
+activity of the workload run on the final netlist at 833 ps, plus the macro power that the limits assume for the
+IR analysis (3.6 mW for each 64x256 and 256x128 macro and 0.6 mW for each 64x21, 30.0 mW in all), which
+sign-off adds to each macro instance. No design change can reduce that assumed part, so of 3.0's 90.4 mW only
+60.4 mW can be recovered, and the goal asks for 13.6 mW of it.
+
+Where 3.0's power goes
+----------------------
+
+The breakdown below is of 3.0's routed database (DEF 77f2cb13), measured by sign-off's power check on the
+workload at 833 ps (29,017 ns, 34,835 cycles), split by ``scripts/power_breakdown.py`` (run record Power
+breakdown of 3.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Part
+     - Power (mW)
+     - Notes
+   * - SRAM clock pins
+     - 32.25
+     - 3.225 mW each, every cycle, enabled or not
+   * - SRAM inputs, outputs and leakage
+     - 2.26
+     - 0.95 mW of read data switching, 1.29 mW of leakage
+   * - SRAM power assumed by the limits
+     - 30.00
+     - not recoverable
+   * - clock buffers and clock gates
+     - 4.23
+     - 830 buffers, 178 gates
+   * - registers on a free clock
+     - 9.47
+     - 4,831 registers, of which 1,958 (2.82 mW) change in under 1% of cycles
+   * - registers behind clock gates
+     - 0.83
+     - 4,848 registers
+   * - logic
+     - 11.40
+     - lanes 4.36, ingress 1.46, activation loader 1.12, row accumulator 0.86, sequencer 0.64, reducer 0.31,
+       port paths 2.29, block scalers, merge buffer and the rest 0.38
+   * - leakage of the standard cells (in the rows above)
+     - 0.15
+     - SLVT 0.096 mW from 9,021 cells, LVT 0.053 mW from 35,634 cells
+   * - total
+     - 90.44
+     -
+
+The macros are enabled on few cycles of the workload. The two activation macros are read once every 16
+cycles, on 6.1% of the cycles. The four merge macros take a write once every four partials and a reducer read
+per completed slice, on 2.9% of the cycles each. The two element banks and their scale macros are written
+or read on 94.2% of the cycles. The address and write data pins toggle on idle cycles too (for example
+4.3 million data toggles on each element bank, 0.52 million on each merge macro). The Liberty's pin tables hold
+0.013 pJ a transition, which at these counts would be about 4.8 mW, but sign-off's power check charges the SRAM
+input pins under 0.01 mW in all, so the measured figure has no such part. A macro whose real input energy is as
+its table states would draw it, and the figure would then miss it.
+
+Levers
+------
+
+Each lever is costed from the breakdown and the kit's Liberty. Timing is at 833 ps at SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 50 18
+
+   * - Lever
+     - Saving
+     - Cost
+     - Decision
+   * - a clock gate in each SRAM wrapper, open on the macro's access cycles
+     - 19.3 mW
+     - Ten gates (3.1 um2 at the x4 size). The gate's enable is the macro's chip enable, which must now
+       arrive before the gate's clock edge rather than before the macro's, about 60 ps earlier (the gate's
+       delay and its setup). The macro's clock comes one gate later, which the tree plan below makes up. No
+       effect on scan (see below).
+     - taken
+   * - holding SRAM address and write data still on idle cycles
+     - under 0.1 mW measured, up to about 4 mW by the pin tables
+     - Sign-off charges the macro input pins under 0.01 mW, so only the wire of the idle macro's share of
+       the write data nets would be saved. By the Liberty's pin tables, isolating the idle bank's and merge
+       macros' data would save most of 4.8 mW. Isolating the 256-bit bank write data takes about 560 gates.
+     - not taken; the first lever if the macros' input energy is confirmed
+   * - more register clock gates
+     - up to about 2.5 mW
+     - 1,958 registers on a free clock change in under 1% of cycles (2.82 mW of clock pin power). Gating them
+       needs new enables in the lanes, the row accumulator and the sequencer, each a new timed path and new
+       control logic to test.
+     - not needed for the goal; the next lever
+   * - operand isolation in the lanes and adder trees
+     - about 0.2 mW
+     - The lanes are busy on 96% of the workload's cycles, so idle-cycle isolation reaches at most 4% of
+       their 4.36 mW, for a gate on every operand bit.
+     - not taken
+   * - threshold voltage recovery where slack allows
+     - under 0.1 mW
+     - SLVT leakage is 0.096 mW at TT, and switching power barely depends on the threshold. It lowers the
+       SLVT share, at no cost in area, and costs setup slack on the paths that it slows.
+     - taken after global route, for the share rather than the power
+
+With the gates, the plan is 90.44 - 19.33 + 0.05 (the gates' own clock pins) = about 71.2 mW, 5.6 mW under
+the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - 3.0 (mW)
+     - 3.1 plan (mW)
+   * - macros, assumed power included
+     - 64.51
+     - 45.2
+   * - clock tree
+     - 4.23
+     - 4.3
+   * - registers
+     - 10.31
+     - 10.3
+   * - logic
+     - 11.40
+     - 11.4
+   * - total
+     - 90.44
+     - about 71.2
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through the clock gate wrapper, with the macro's chip enable ``ce`` as the
+gate's enable. The gate's latch is open while the clock is low and closes at its rising edge, so an edge reaches
+the macro exactly in the cycles in which ``ce`` is high, and those are the only edges on which the macro acts.
+An access in the first cycle after a gate opens is the cycle in which ``ce`` rises, and it gets its edge. A
+read and a write that meet on one merge macro are settled before the gate, as before: the write takes the port
+and the read is refused, and either one opens the gate. A core reset takes every ``ce`` low within one cycle,
+so the gates close while the reset is held, and the macros keep their contents as they did with a free
+clock. The gate's test enable is tied low. No scan chain passes through a macro, and in shift and capture the
+macro acts only where ``ce`` is high, as it did with a free clock, so scan sees no change.
+
+The gate is placed by ``flow/v31/macro_gates.tcl`` before the first placement, on the free site nearest its
+macro's clock pin (about 2.8 um away, at the edge of the macro's halo), and swapped to the x4 size, because
+the clock pin loads it with about 25 fF and an x1 gate took 150 ps with a 313 ps slew at SS (trial 1).
+
+Clock tree
+----------
+
+As in 3.0, the macros are taken off the tree before it is built and hung on it afterwards, so that each
+macro takes its edge a little before its registers (3.0: 39 ps before at SS). The gate, not the macro pin,
+is taken off and hung: each gate gets a buffer of its own beside the driver of the tree net three buffer
+levels above the register leaf nearest its macro (``NAXOS_MACRO_GATE_LEVELS``, one level more than an ungated
+macro, to make up the gate's delay). The ten macro branches are not balanced against each other beyond that
+choice of level. The clock report gives each macro's clock pin arrival and its offset from the registers.
+
+The enable path is a register, a few gates of ``ce`` logic and the wire to the gate. Its capture edge is the
+gate's clock, which is up to 100 ps earlier than the launching registers', so the path has about 833 - 100 -
+30 (uncertainty) - 40 (setup) - 120 (clock to output) - 20 (derate) = about 520 ps for logic and wire, against
+about 150 ps of logic and 3.0's worst SRAM write path of 354 ps.
+
+An SRAM clock that lands early costs only write setup, which has about 200 ps to spare. One that lands late
+eats the SRAM inputs' 50 ps of hold at FF, where 1.0's worst SRAM input kept +18.8 ps with the macro 28 ps
+early. The clock report gives each macro's offset from its registers at SS and FF, and the offsets must stay
+negative (the macro earlier) at both corners. Trial 1 showed what a weak gate does: with the x1 gate the macros
+came 44 ps after their registers at SS, and hold repair added 1,418 buffers.
+
+Scan, test and function
+-----------------------
+
+The 1.1 bench, reference model and function are unchanged. The change is a patch on a copy of the 1.1
+sources (``power/rtl``), and 3.1's design description runs the locked bench at 833 ps, so the bench, coverage,
+mutants, the gate runs and the power workload see 3.1's clock and its 12:1 ratio to ``pclk``. Two runs of the
+bench fail at 833 ps on the 3.0 and the 3.1 sources alike (see Known misses at 833 ps below), so coverage and
+mutants are also run at 1 ns. The ports of the 3.1 sources are compared with those of the 1.1 sources at every
+edge of both clocks over every bench run, at 833 ps and at 1 ns.
+
+Static drop
+-----------
+
+The IR analysis keeps the locked macro power. The worst rail of 1.0 and 2.0 lies at the two scale macros in the
+west column, beside the banks, and the banks and scale macros are enabled on 94.2% of the cycles, so the gates
+save only 0.75 mW of their 12.9 mW of clock pin power. The power near the worst rail (about 21.3 mW with the
+assumed power) falls by about 3.5%, so 3.1's drop stays at about 1.8% to 1.9%, close to 3.0's 1.88%. With the
+measured macro power alone in place of the assumed 30 mW, the macros near the worst rail would draw about 13.7
+mW instead of 21.3, and the drop would be about 1.2%. Both are estimates, since the macro models are typical
+only.
+
+Bar for routing a trial
+-----------------------
+
+A trial is routed when global route shows setup at SS of zero or better, hold at FF of zero or better, no
+gcell edge short of tracks, the SLVT share at or below 3.0's 20.20%, and the 2.0 pins. The gates' saving does not
+depend on the layout (the enabled cycles are the function's), so an estimate before routing would give every
+trial the same 71.2 mW. Routing takes about five minutes here, so a trial that meets the bar is routed and its
+power is measured by sign-off's power check on the workload. A trial whose measured power is above 76.8 mW is
+not released.
+
+Known misses at 833 ps
+----------------------
+
+Two runs of the locked bench fail at 833 ps on the 3.0 sources and on the 3.1 sources alike, and pass at 1 ns
+on both. In each, the design meets every bound of the interface specification, and the bench's own timing does
+not hold at a 12:1 ratio of the clocks, because it counts a reset's length in core cycles and makes APB accesses
+during it (run record Bench at 833 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Cause
+   * - ``test=core_reset``
+     - The 100-cycle core reset covers 10 ``pclk`` edges at 1 ns and 9 at 833 ps. The bench's read during the
+       reset needs 10, so it ends after the release, and the read that must fall in the first cycle after the
+       release starts one or two edges later. CORE_RESET is then already 0 (it clears 3 ``pclk`` edges after
+       ``rst_n`` rises, within the bound of 12), and the bench reads ``01000``.
+   * - ``test=registers``
+     - The 300-cycle core reset is 25 ``pclk`` cycles at 833 ps and 30 at 1 ns. The bench's six APB accesses
+       during the reset take 25 to 30 cycles, three a transfer plus random idle cycles, so at 833 ps the last
+       one ends after the release unless no idle cycle is drawn.
+
+No change of the design can make these runs pass without changing what the ports show at 1 ns. The two runs,
+and the coverage, mutant and gate runs that need every run to pass, stand in ``signoff/pending`` for 3.1.
+Coverage and mutants of the 3.1 sources are judged at 1 ns instead (``make v31-function-1ns``), and the ports of
+the 3.1 sources are compared with those of the 1.1 sources in every run at both periods.
+
+Register names
+--------------
+
+Synthesis keeps every register of the RTL under its own name (``set_register_policy keep`` and
+``set_keep_registers`` in the synthesis script, the same as for 3.0). In 3.0's netlist synthesized at 833 ps,
+the lane valid pipeline's registers are ``u_tile_seq.op_valid``, ``lane_tag_valid[1]`` and
+``lane_tag_valid[2]``, as in the RTL. Sign-off's register check, when it took its low-effort path, named the
+same three registers of the RTL ``g_lane[0].u_lane.in_valid``, ``lane_tag_valid[0]`` and
+``lane_tag_valid[1]``. The names suggest that its read of the RTL gave a register that feeds a lane's input
+port that port's name, and numbered the registers of an array whose element 0 is a wire from 0. This is read
+from the names in the run records alone, since the failing runs' folders were not kept. 3.1's configuration has
+no ``[[retimed]]`` entry.
+
+Threshold voltage recovery
+--------------------------
+
+The flow's repairs take SLVT cells wherever a path is short of time at the step they run, and keep them when a
+later step gives the path back its slack. After global route, ``flow/v31/power_recovery.tcl`` swaps each SLVT
+cell to its LVT twin, which has the same footprint and pins, most slack first, and undoes the swap if any path
+through the cell is left with less than 20 ps of setup slack (``NAXOS_VT_RECOVERY_MARGIN``). A later swap on
+the same path is checked against the same margin, so no path through a swapped cell ends below it. The margin
+of 20 ps (2.4% of the period) was not derived from a comparison of each endpoint's slack at global route and at
+sign-off. Sign-off's setup check on the routed database decides, and the timing ECO stage is there for an
+endpoint that loses more. The placement and the
+routing guides do not change. The router's own power recovery (``repair_timing -recover_power``) was tried
+first on trial 3's global route and swapped no cell.
 
 Throughput
 ==========
