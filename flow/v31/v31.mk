@@ -41,10 +41,12 @@ v31-early: v31-place
 	  --out build/signoff/v31-early
 
 # Sign-off of 3.1
-# As for 3.0, with the footprint check against the 2.0 views.
+# As for 3.0, with the footprint check against the 2.0 views, and the 3.1 checks of the port trace against 1.1
+# and of the SRAM gate enables in four states.
 v31-signoff: v31-final
 	$(MAKE) --no-print-directory -j1 -k v31-signoff-run v31-equiv-final v31-own-checks v31-check-floorplan \
-	  v31-views v31-views-check v31-path-report v31-footprint-check
+	  v31-views v31-views-check v31-path-report v31-footprint-check v31-port-trace v31-four-state \
+	  v31-four-state-skip-reset
 
 v31-signoff-run:
 	$(SIGNOFF) run $(V31_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/v31-signoff-run.log
