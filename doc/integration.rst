@@ -603,6 +603,84 @@ from one to the other, replace the GDS, LEF, netlist, Liberty models, SPEF and S
 again with the new models, because 3.0's paths from and to the ports differ from 2.0's even where the budgets
 are the same.
 
+Release 3.1 power recovery
+==========================
+
+Release 3.1 is release 3.0 with a clock gate in front of each SRAM macro. It has 3.0's die, pin shapes and
+positions, supply straps, ports, port contracts, clocks, scan chains and function, so it replaces 3.0 in the
+same place with no change to your floorplan, and the footprint check of its sign-off holds its LEF to 2.0's, as
+for 3.0. Its views come from ``make v31-views`` (``build/v31/flow/views/``), and ``make v31-views-check`` holds
+them to its sign-off. Replace the GDS, LEF, netlist, Liberty models, SPEF and SDC together, and time your level
+again with the new models.
+
+An SRAM now receives a clock edge only on the cycles on which it is accessed. On the workload the activation
+macros are accessed on 6.1% of the cycles, the merge macros on 2.9% and the weight banks on 94.2%, so the
+macros' clock pins draw 12.9 mW instead of 32.3 mW. Nothing at the ports changes: the ports of the 3.1 RTL were
+compared with those of the 1.1 RTL at every clock edge of every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 3.0
+     - 3.1
+     - Run of 3.1
+   * - power at the workload (estimate)
+     - 90.4 mW
+     - 69.9 mW
+     - Release run of 3.1
+   * - macros, assumed power included
+     - 63.2 mW
+     - 43.9 mW
+     - Release run of 3.1, power breakdown
+   * - clock tree (buffers and gates)
+     - 4.2 mW
+     - 4.0 mW
+     - Release run of 3.1, power breakdown
+   * - registers and other logic
+     - 21.6 mW
+     - 20.7 mW
+     - Release run of 3.1, power breakdown
+   * - leakage (macros 1.29 mW in both)
+     - 1.44 mW
+     - 1.38 mW
+     - Release run of 3.1
+   * - worst setup slack at SS, ``func``
+     - +31.0 ps
+     - +15.2 ps
+     - Release run of 3.1
+   * - worst hold slack at FF
+     - +7.3 ps
+     - +8.0 ps
+     - Release run of 3.1
+   * - scoreboard loop, worst setup slack at SS
+     - +111 ps
+     - +88 ps
+     - Release run of 3.1, own check
+   * - port register skew
+     - 14.6 ps
+     - 13.7 ps
+     - Release run of 3.1
+   * - static IR drop inside the block, worst rail (estimate)
+     - 1.88% (13.2 mV)
+     - 1.81% (12.7 mV)
+     - Release run of 3.1
+   * - SLVT share of the cells
+     - 20.20%
+     - 7.96%
+     - Release run of 3.1, own check
+
+The macro figures keep the locked macro power of 3.0 (3.6 mW for each 64x256 and 256x128 macro and 0.6 mW for
+each 64x21, 30.0 mW in all), which sign-off adds to each macro for the IR analysis and the power figure, so the
+drop does not credit the gates. With the measured macro power alone, the worst rail would drop about 1.2%
+(specification, section Power recovery (release 3.1)).
+
+3.1 keeps 15.2 ps of setup slack at 1.2 GHz against 3.0's 31.0 ps, because SLVT cells were swapped back to LVT
+wherever 20 ps of slack stayed, so it leaks less and also serves at 1.0 GHz. Two runs of the bench fail at 833
+ps on 3.0 and 3.1 alike, from the bench's own timing (specification, section Known misses at 833 ps), so 3.1
+stands with those runs pending and is not signed off under the release bars.
+
 Spare cells and ECOs
 ====================
 

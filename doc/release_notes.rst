@@ -2,6 +2,76 @@
 Naxos-GEMV release notes
 ===========================
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with 23% less power at the workload: 69.9 mW against 90.4 mW, under the goal of
+76.8 mW. It has 3.0's clock (1.2 GHz at SS), die, pins, floorplan, function and every other target, and
+replaces 3.0 in the same place. It is built from commit 8732507.
+
+What changed
+------------
+
+* Each SRAM wrapper clocks its macro through the clock gate wrapper, enabled by the macro's chip enable, with
+  the test enable tied low (patch ``power/rtl/p1_sram_clock_gates.patch`` on a copy of the 1.1 sources). The
+  3.0 breakdown called for it: the ten SRAM clock pins drew 32.25 mW on every cycle, while eight of the macros
+  are idle on 94% or more of the cycles (run record Power breakdown of 3.0). This is the only RTL change.
+* The layout places each gate beside its macro's clock pin, sizes it x4, and hangs it three buffer levels
+  above the nearest register leaf, so the macros still take their edge 20 to 42 ps before their registers at SS.
+* After global route, SLVT cells go back to LVT wherever every path through them keeps 20 ps of setup slack.
+  The SLVT share falls from 20.20% to 7.96%.
+* 3.1's design description runs the locked bench at 833 ps. Synthesis keeps every register name, and 3.1's
+  configuration has no ``[[retimed]]`` entry.
+
+The levers and their costs are in the specification, section Power recovery (release 3.1), and the three
+trials in the run record Power recovery trials. The first trial, the gate alone at the x1 size, gave 71.6 mW
+but clocked the macros 44 ps late and added 1,418 hold buffers. The second sized the gate x4 and left 21.57%
+SLVT. The third added the SLVT recovery and is the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - 3.0 (6fdb302)
+     - 3.1 (8732507)
+   * - power at the workload
+     - 90.44 mW
+     - 69.92 mW
+   * - of it macros (30.0 mW assumed by the limits in both), clock tree, registers and logic
+     - 64.51, 4.23, 10.31, 11.40 mW
+     - 45.18, 4.01, 10.32, 10.42 mW
+   * - leakage
+     - 1.44 mW
+     - 1.38 mW
+   * - setup at SS / hold at FF
+     - +31.0 / +7.3 ps
+     - +15.2 / +8.0 ps
+   * - scoreboard loop
+     - +111 ps
+     - +88 ps
+   * - SLVT share
+     - 20.20%
+     - 7.96%
+   * - cells, cell area
+     - 44,655, 7,218 um2
+     - 42,723, 7,083 um2
+   * - static IR drop, worst rail
+     - 1.88%
+     - 1.81%
+
+Known weaknesses
+----------------
+
+Those of 3.0 hold, except the SLVT share. In addition:
+
+* Two runs of the locked bench fail at 833 ps on the 3.0 and 3.1 sources alike (run record Bench at 833 ps),
+  so 3.1's bench, coverage, mutant and gate runs at 833 ps stand in ``signoff/pending`` and 3.1 cannot pass
+  sign-off under the release bars. Coverage and mutants of the 3.1 sources pass at 1 ns.
+* Setup at SS keeps 15.2 ps, half of 3.0's, since the SLVT recovery spends slack down to 20 ps at global route.
+* The power figures rest on the macros' typical views, which charge the SRAM input pins nothing measurable
+  although their tables hold 0.013 pJ a transition, and on the limits' assumed macro power.
+
 Release 3.0
 ===========
 
@@ -124,6 +194,10 @@ Those of 2.0 hold. In addition:
   same failure. The equivalence checker's proof of each routed netlist covers them.
 * The design description gives the bench 1 ns, so the bench, mutants, coverage and gate runs of 3.0 run at 1.0
   GHz, and only the power workload runs at 833 ps. None of them has cell delays.
+* Listed miss: run once at 833 ps on the 3.0 sources (``make v3-bench-833``), two runs of the locked bench fail,
+  ``test=core_reset`` and ``test=registers``. Both count a core reset's length in core cycles, which at a 12:1
+  ratio of the clocks leaves too few ``pclk`` cycles for the bench's own APB accesses; the design meets every
+  bound of the interface specification in both (run record Bench at 833 ps).
 * The SDC entry of the 3.0 flow names the 1.0 functional constraints, which the 3.0 mode does not use.
   Sign-off notes it.
 

@@ -399,6 +399,51 @@ iteration, all with free tracks.
      - n/a
      - 0
      - die 34,129 um2 (1.1)
+   * - `Power breakdown of 3.0 <r30_power_breakdown_3v0.rst>`_
+     - beac211 (3.0 layout rebuilt), script of 5972e11
+     - sign-off's power check alone on the 3.0 layout, 90.44 mW split by part
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.0 layout, DEF 77f2cb13
+   * - `Power recovery trials <r31_power_recovery_trials.rst>`_, trial 1
+     - before ff8a7aa
+     - routed, x1 SRAM gates, 71.6 mW
+     - +2.6 ps (flow, global route)
+     - 0
+     - +10.1 ps (flow)
+     - 55
+     - 0 (router)
+     - 46,124 cells
+   * - `Power recovery trials <r31_power_recovery_trials.rst>`_, trial 2
+     - before ff8a7aa
+     - routed, x4 SRAM gates, 21.57% SLVT, missed the bar
+     - +10.8 ps (flow, global route)
+     - 0
+     - +10.1 ps (flow)
+     - 24
+     - 0 (router)
+     - 42,723 cells
+   * - `Power recovery trials <r31_power_recovery_trials.rst>`_, trial 3
+     - 5972e11
+     - routed, x4 gates and SLVT recovery, 7.96% SLVT, 69.9 mW; released
+     - +15.2 ps
+     - 0
+     - +8.0 ps
+     - 24
+     - 0
+     - die 26,788 um2, cells 7,083 um2
+   * - `Bench at 833 ps <r32_bench_833.rst>`_
+     - beac211 sources, target of 5972e11
+     - locked bench at 833 ps on the 3.0 sources, 2 of 12 runs fail (3.1 alike)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
