@@ -1961,7 +1961,8 @@ same three registers of the RTL ``g_lane[0].u_lane.in_valid``, ``lane_tag_valid[
 ``lane_tag_valid[1]``. The names suggest that its read of the RTL gave a register that feeds a lane's input
 port that port's name, and numbered the registers of an array whose element 0 is a wire from 0. This is read
 from the names in the run records alone, since the failing runs' folders were not kept. 3.1's configuration has
-no ``[[retimed]]`` entry.
+no ``[[retimed]]`` entry. In the release run of 3.1 the check read the RTL without the optimized pass and searched
+at conflict limits of 100 and then 3,000 in all five levels, and passed each, 3.1 included.
 
 Threshold voltage recovery
 --------------------------

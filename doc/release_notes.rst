@@ -60,6 +60,27 @@ SLVT. The third added the SLVT recovery and is the release.
      - 1.88%
      - 1.81%
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 8732507, with empty build and home folders, rebuilt
+the 1.0, 1.1, 2.0, 3.0 and 3.1 layouts to DEFs 8adc2a1b, d1a66518, c977afb7, 77f2cb13 and 844b8a96, the first
+four byte for byte as in their release runs, and gave ``SIGNOFF PASS`` to 1.0, 1.1, 2.0 and 3.0 under the release
+bars, the rtl check of each included (run record Release run of 3.1):
+
+::
+
+   SIGNOFF FAIL naxos_gemv_v3_1 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+
+3.1 does not sign off. Its bench, coverage, mutant and gate failures are the two bench runs that fail at 833 ps on
+3.0 and 3.1 alike, and its record lacked five figures that were recorded after the run. Its rtl, power, ir,
+slack, drc, lvs and goals checks passed, and the routed netlist was proved equal to the 3.1 RTL. Of its own
+checks, the scan shift failed in that run for want of a model of the x4 gate, and passed once the model was added
+(02c11b2); the views check fails, since the slow timing model is 22.4 ps pessimistic on the hold of
+``w_scale[2]``, and stands pending. No timing violation was left on the routed 3.1 database, so the timing ECO
+stage had nothing to fix and was not run.
+
 Known weaknesses
 ----------------
 
@@ -71,6 +92,11 @@ Those of 3.0 hold, except the SLVT share. In addition:
 * Setup at SS keeps 15.2 ps, half of 3.0's, since the SLVT recovery spends slack down to 20 ps at global route.
 * The power figures rest on the macros' typical views, which charge the SRAM input pins nothing measurable
   although their tables hold 0.013 pJ a transition, and on the limits' assumed macro power.
+* The slow timing model is 22.4 ps pessimistic on the hold check of ``w_scale[2]``, beyond the views check's
+  bound; the cause was not traced.
+* The four-state check of the SRAM gate enables watches the block idle after reset and one register read, not
+  under traffic. The equivalence of the 3.1 and 1.1 RTL holds only with the SRAMs built from their simulation
+  models; with the macros as boxes the checker sees their clock pins differ.
 
 Release 3.0
 ===========

@@ -444,6 +444,24 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - n/a
+   * - `Release run of 3.1 <r33_release_run_3v1.rst>`_
+     - 8732507
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 1.1, 2.0 and 3.0, SIGNOFF FAIL for 3.1 (bench at 833 ps, record); 3.1 scan shift passed after 02c11b2, views check fails
+     - +15.2 ps (3.1)
+     - 0
+     - +8.0 ps (3.1)
+     - n/a
+     - 0
+     - die 26,788 um2, cells 7,083 um2, 69.9 mW (3.1)
+   * - CI with 3.1
+     - 0bb49cf
+     - make ci from a clean clone, 638 s, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed 3.1 only
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
