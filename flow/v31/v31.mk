@@ -65,9 +65,7 @@ v31-path-report: $(V31_SOURCES)
 	  PATH_REPORT_DEF=$(V31_FINAL_DIR)/naxos_gemv.def PATH_REPORT_PARASITICS=$(V31_SIGNOFF_OUT)/parasitics
 
 # Same die and pins as 2.0
-v31-footprint-check: v2-views
-	@mkdir -p $(V31_BUILD)/footprint
-	python3 scripts/footprint_check.py $(FOOTPRINT_REFERENCE) $(V31_FLOW_BUILD)/views/naxos_gemv.lef \
-	  | tee $(V31_BUILD)/footprint/check.log
-	python3 scripts/footprint_check.py --move-pin $(FOOTPRINT_REFERENCE) $(V31_FLOW_BUILD)/views/naxos_gemv.lef \
-	  | tee $(V31_BUILD)/footprint/moved_pin.log
+# The 3.0 footprint check, pointed at the 3.1 LEF and a folder of its own.
+v31-footprint-check:
+	$(MAKE) --no-print-directory v3-footprint-check FOOTPRINT_LEF=$(V31_FLOW_BUILD)/views/naxos_gemv.lef \
+	  FOOTPRINT_DIR=$(V31_BUILD)/footprint
