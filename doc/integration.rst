@@ -623,8 +623,8 @@ compared with those of the 1.1 RTL at every clock edge of every bench run.
    :widths: 40 20 20 20
 
    * - Figure
-     - 3.0
-     - 3.1
+     - 3.0 (6fdb302)
+     - 3.1 (8732507)
      - Run of 3.1
    * - power at the workload (estimate)
      - 90.4 mW

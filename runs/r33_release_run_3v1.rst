@@ -126,6 +126,20 @@ name.
 Not run in this run: the 3.1 port trace against 1.1 and the four-state check of the SRAM gate enables, which
 ``make v31-signoff`` runs since 7f428ed; they ran from the same sources in the working folder (run record Power recovery trials and the closing section below).
 
+Checks beside the run
+---------------------
+
+Two checks of the 3.1 sources ran in the working folder before the release run, on the same patched sources
+(``power/rtl`` unchanged since ff8a7aa):
+
+* ``make v31-function-1ns`` (the 3.1 design description at 1 ns): bench 16 of 16, coverage 99.8% of lines and
+  99.7% of branches, mutants 30 of 30 and 17 of 20 in control logic. The mutants in the new logic (the macro's
+  gated clock inverted, a gate enable stuck at 0) were caught; the three survivors are the known reducer ones.
+* ``make v31-equiv-rtl`` (the equivalence checker's log excerpts in ``tools/``): the synthesized 3.1 netlist is
+  equal to the 1.1 RTL when the SRAMs are built from their simulation models, and each SRAM wrapper alone is
+  equal to its 1.1 form with the gate taken as an enable. With the macros as boxes the checker reports the
+  designs different at the ten macro clock pins, with or without taking clock gates as enables.
+
 Checks after the run
 --------------------
 

@@ -444,6 +444,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - n/a
+   * - `3.1 function checks at 1 ns and RTL equivalence <r33_release_run_3v1.rst>`_
+     - ff8a7aa sources
+     - bench, coverage and mutants of the 3.1 sources at 1 ns pass; 3.1 equal to 1.1 with the SRAM models, not with the macros as boxes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `Release run of 3.1 <r33_release_run_3v1.rst>`_
      - 8732507
      - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 1.1, 2.0 and 3.0, SIGNOFF FAIL for 3.1 (bench at 833 ps, record); 3.1 scan shift passed after 02c11b2, views check fails
