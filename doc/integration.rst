@@ -84,17 +84,18 @@ Clocks and resets
      - Rule
    * - ``clk``
      - 1.0 GHz (``func``), 100 MHz (``shift``)
-     - Setup uncertainty 30 ps and hold uncertainty 8 ps.
+     - Setup uncertainty 30 ps and hold uncertainty 8 ps. In ``func``, ``clk`` must run at least four times
+       as fast as ``pclk``.
    * - ``pclk``
      - 100 MHz
      - Asynchronous to ``clk``. Setup uncertainty 300 ps and hold uncertainty 8 ps.
    * - ``rst_n``
      - clk
-     - Active low. It may assert asynchronously, is synchronized inside, and must stay low for at least three
+     - Active low. It may assert asynchronously, is synchronized inside, and must stay low for at least two
        ``clk`` cycles while ``clk`` runs.
    * - ``presetn``
      - pclk
-     - Active low. It may assert asynchronously, is synchronized inside, and must stay low for at least three
+     - Active low. It may assert asynchronously, is synchronized inside, and must stay low for at least two
        ``pclk`` cycles while ``pclk`` runs.
 
 Assert both resets at power-up. Each reset can also be used alone, and the interface specification (section
@@ -496,7 +497,8 @@ v3-views`` (``build/v3/flow/views/``), and ``make v3-views-check`` holds them to
      - Rule
    * - ``clk``
      - 1.2 GHz (``func``), 100 MHz (``shift``)
-     - Setup uncertainty 30 ps and hold uncertainty 8 ps, as in 2.0.
+     - Setup uncertainty 30 ps and hold uncertainty 8 ps, as in 2.0. In ``func``, ``clk`` must run at least
+       four times as fast as ``pclk``.
    * - ``pclk``
      - 100 MHz
      - As in 2.0.

@@ -437,8 +437,9 @@ STATUS
      - CORE_RESET
      - A core reset is being handled.
 
-After both resets STATUS.READY is 0 until the reset handshake has finished, and STATUS then reads
-0x00000001.
+After both resets STATUS.READY is 0 until the reset handshake has finished. If ``rst_n`` fell at least four
+``clk`` cycles before ``presetn`` rose, STATUS then reads 0x00000001 within 12 ``pclk`` cycles of the later
+release.
 
 ERROR
 ~~~~~
@@ -488,8 +489,8 @@ that the change has been made by the n-th rising edge of that clock after the ev
 starts at or after that edge returns the new value. Each bound is the largest count seen in simulation over
 all clock phases, plus one cycle of the receiving clock for each crossing on the path, because a synchronizer
 can take one cycle more to resolve. The bounds hold at the nominal frequencies. Every crossing is a four-phase
-handshake or a synchronized level, so the registers also work with either clock slower than nominal, in
-either ratio, but the bounds in cycles then differ.
+handshake or a synchronized level. The registers also work with either clock slower than nominal, but ``clk``
+must run at least four times as fast as ``pclk``, and the bounds in cycles then differ.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +519,7 @@ either ratio, but the bounds in cycles then differ.
      - ERROR.REPEAT or ERROR.STALE = 1
      - set by the time STATUS.DONE reads 1, unless you cleared the bit during the job
    * - ``rst_n`` falls
-     - STATUS.CORE_RESET = 1, READY = 0, and ABORTED = 1 if a job was in flight
+     - STATUS.CORE_RESET = 1, READY = 0, BUSY = 0, and ABORTED = 1 if a job was in flight
      - 5 ``pclk`` cycles
    * - ``rst_n`` rises, after a reset of any length
      - STATUS.CORE_RESET = 0, and READY = 1
@@ -546,8 +547,9 @@ side has acknowledged it.
 
 A START that the APB side accepts just before it sees a core reset is reported ABORTED, and that job never
 runs. A job is reported ABORTED only if a core reset arrives before the APB side has seen the job end. An APB
-reset clears ABORTED, so a core reset whose ``rst_n`` falls while ``presetn`` is low, or up to about one
-``pclk`` period after it rises, leaves ABORTED at 0.
+reset clears ABORTED. A core reset whose ``rst_n`` falls at least four ``clk`` cycles before ``presetn`` rises
+leaves ABORTED at 0, one whose ``rst_n`` falls more than one ``pclk`` period after ``presetn`` rises sets it,
+and in between either can happen.
 
 A core reset also ends the error reports of the core. An error whose event comes less than one ``pclk``
 period before ``rst_n`` falls may be lost, because the reset can take its request down before the APB side
@@ -556,8 +558,9 @@ handshake of their kind are discarded.
 
 An APB reset (``presetn`` low for at least two ``pclk`` cycles, with ``pclk`` running) clears CFG, ERROR,
 DONE and ABORTED and the APB side of the handshakes. A running job is not affected and delivers all its
-results. Its end is seen as BUSY falling and READY rising, and DONE stays 0, but a core reset that ends it
-sets ABORTED. Every error whose event comes before ``presetn`` rises is discarded, however many events of one
+results. Its end is seen as BUSY falling and READY rising, within 5 ``pclk`` cycles of the last result beat
+and not always at one edge, so STATUS can read 0 for a cycle between the two. DONE stays 0, but a core reset
+that ends the job sets ABORTED. Every error whose event comes before ``presetn`` rises is discarded, however many events of one
 kind the reset covers. The core sees the APB reset through a two-flop synchronizer and drops its waiting
 events while it does, so an event may also be discarded up to three ``pclk`` periods and three ``clk`` cycles
 after ``presetn`` rises, depending on the phases of both clocks. Every later event is reported within the
@@ -600,8 +603,9 @@ The table lists the cases in which two requests meet on one address or resource,
      - Both take effect in that cycle, and the completion test sees the landing.
    * - Two copies of one tile.
      - The copy that starts first is used. The other is dropped. It sets ERROR.REPEAT, or ERROR.STALE if its
-       group has retired before it is decided on. A copy whose group retires within about 3 cycles before it
-       starts may set REPEAT instead of STALE.
+       group has retired before it is decided on. A copy whose first beat transfers after the first result
+       beat of its group sets STALE, a copy sent before the last tile of its group sets REPEAT, and any other
+       copy sets either.
    * - A tile of a retired group.
      - Dropped, sets ERROR.STALE.
    * - A tile with group >= G or slice >= S.
@@ -641,8 +645,8 @@ The table lists the cases in which two requests meet on one address or resource,
        rises, and reported if it is later. Within that window the outcome depends on the phases of the
        clocks.
    * - A core reset after an APB reset in the middle of a job.
-     - The job is reported ABORTED, unless ``rst_n`` falls before ``presetn`` rises or up to about one
-       ``pclk`` period after it.
+     - ABORTED stays 0 if ``rst_n`` falls at least four ``clk`` cycles before ``presetn`` rises, and is set
+       if ``rst_n`` falls more than one ``pclk`` period after it. In between either can happen.
    * - A CFG write during a job.
      - Applies to the next START only.
    * - A beat presented across a core reset.

@@ -85,7 +85,7 @@ reason = "the APB reset pin is asynchronous and reaches only its two-flop synchr
 scheme = "qualified"
 from = ["u_apb_regs.hold_slices_m1", "u_apb_regs.hold_groups_m1"]
 to = ["u_apb_regs.job_slices_m1", "u_apb_regs.job_groups_m1"]
-reason = "held stable in pclk while the start request is up; the core loads it only on the synchronized request"
+reason = "held stable in pclk while the start request is up, and the core loads it only on the synchronized request; clk runs at least four times as fast as pclk, so the core takes a request before an APB reset can withdraw it and a new START can change the word"
 
 # APB reset level into the core domain
 [[crossing]]
