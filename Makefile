@@ -128,14 +128,14 @@ signoff: final
 	$(MAKE) --no-print-directory eco-layout || failed=1; \
 	$(MAKE) --no-print-directory v2-final || failed=1; \
 	$(MAKE) --no-print-directory v3-final V3_SOURCES= || failed=1; \
-	$(MAKE) --no-print-directory v31-src || failed=1; \
+	$(MAKE) --no-print-directory v31-src v31-ref-src || failed=1; \
 	$(MAKE) --no-print-directory v31-final V31_SOURCES= || failed=1; \
 	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(ECO_SYNTH_DIR) || failed=1; \
 	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(V3_SYNTH_DIR) || failed=1; \
 	$(MAKE) --no-print-directory cell-models SYNTH_DIR=$(V31_SYNTH_DIR) || failed=1; \
 	$(MAKE) --no-print-directory v2-views V2_SOURCES= || failed=1; \
 	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LEVELS)) --output-sync=line $(SIGNOFF_LEVELS) \
-	  V2_SOURCES= V3_SOURCES= V31_SOURCES= SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) || failed=1; \
+	  V2_SOURCES= V3_SOURCES= V31_SOURCES= V31_REF_SOURCES= SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off of 1.0 and its own checks, one after another

@@ -3,27 +3,45 @@
 V31_SRC = build/v31/src
 V31_CONFIG = signoff/naxos_gemv_v3_1.toml
 
-# Power patches, applied in name order to a copy of the patched 1.1 sources
+# Targets that need the sources make them first, unless the caller has made them (V31_SOURCES empty).
+V31_SOURCES ?= v31-src
+
+# RTL patches, applied in name order to a copy of the patched 1.1 sources, and then the test patches
 V31_RTL_PATCHES ?= $(sort $(wildcard power/rtl/*.patch))
+V31_TEST_PATCHES ?= $(sort $(wildcard power/tests/*.patch))
 V31_RTL_FILES = $(patsubst rtl/%,$(V31_SRC)/rtl/%,$(wildcard rtl/*.sv))
 
 .PHONY: v31-src v31-function
 
-# Copy the patched 1.1 sources and apply the power patches
+# Copy the patched 1.1 sources and apply the 3.1 patches
 # As for 1.1, the copy replaces the last one only if its content differs.
-v31-src: eco-src
-	@rm -rf $(V31_SRC).new
-	@mkdir -p $(V31_SRC).new
-	@cp -r $(ECO_SRC)/. $(V31_SRC).new/
-	@for patch in $(V31_RTL_PATCHES); do \
-	  echo "v31: applying $$patch"; \
-	  patch -d $(V31_SRC).new -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; \
+# $(1) folder, $(2) patches
+define v31_patched_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp -r $(ECO_SRC)/. $(1).new/
+	@for patch in $(2); do \
+	  echo "v31: applying $$patch to $(1)"; \
+	  patch -d $(1).new -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
-	@if [ -d $(V31_SRC) ] && diff -r -q $(V31_SRC) $(V31_SRC).new > /dev/null; then \
-	  rm -rf $(V31_SRC).new; echo "v31: patched sources are up to date"; \
+	@if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
+	  rm -rf $(1).new; echo "v31: $(1) is up to date"; \
 	else \
-	  rm -rf $(V31_SRC) && mv $(V31_SRC).new $(V31_SRC); echo "v31: patched sources written to $(V31_SRC)"; \
+	  rm -rf $(1) && mv $(1).new $(1); echo "v31: patched sources written to $(1)"; \
 	fi
+endef
+
+v31-src: eco-src
+	$(call v31_patched_copy,$(V31_SRC),$(V31_RTL_PATCHES) $(V31_TEST_PATCHES))
+
+# The 3.1 sources without the SRAM clock gates, the reference of the port trace
+V31_REF_SRC = build/v31/ref
+V31_GATE_PATCH = power/rtl/p1_sram_clock_gates.patch
+
+.PHONY: v31-ref-src
+
+v31-ref-src: eco-src
+	$(call v31_patched_copy,$(V31_REF_SRC),$(filter-out $(V31_GATE_PATCH),$(V31_RTL_PATCHES)) $(V31_TEST_PATCHES))
 
 # Specification checks of the 3.1 sources, with the bench at 833 ps
 V31_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -64,21 +82,23 @@ v31-function-1ns: v31-src
 	$(SIGNOFF) run $(V31_1NS)/naxos_gemv_v3_1.toml --only $(V31_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/v31-function-1ns
 
-# Port trace of the 3.1 sources against the 1.1 sources
+# Port trace of the 3.1 sources against the same sources without the SRAM clock gates
 # Every bench run of the 3.1 design description, at 833 ps and 1 ns, drives a twin top that holds a copy of each
 # and compares their outputs after every edge of clk and pclk. Two runs fail the bench at 833 ps on both sources,
 # so the bench verdict is recorded beside each run and only a difference or a run without its end line fails.
 V31_TRACE = build/v31/trace
-PORT_TRACE = PORT_TRACE_SIM="$(SIM_PORT_TRACE)" tclsh scripts/port_trace.tcl $(ECO_SRC) $(V31_SRC)
+PORT_TRACE = PORT_TRACE_SIM="$(SIM_PORT_TRACE)" tclsh scripts/port_trace.tcl $(V31_REF_SRC) $(V31_SRC)
 
 .PHONY: v31-port-trace v31-port-trace-selftest
 
-v31-port-trace: v31-src
+V31_REF_SOURCES ?= v31-ref-src
+
+v31-port-trace: $(V31_SOURCES) $(V31_REF_SOURCES)
 	@mkdir -p $(V31_TRACE)
 	$(PORT_TRACE) $(V31_TRACE) power/design.json trace 2>&1 | tee $(V31_TRACE)/trace.log
 
 # The same comparison with the gate of one 3.1 scale bank held off, which must fail
-v31-port-trace-selftest: v31-src
+v31-port-trace-selftest: $(V31_SOURCES) $(V31_REF_SOURCES)
 	@mkdir -p $(V31_TRACE)/selftest
 	$(PORT_TRACE) $(V31_TRACE)/selftest power/design.json selftest 2>&1 | tee $(V31_TRACE)/selftest.log
 

@@ -1,4 +1,4 @@
-# Port trace of the 1.1 and 3.1 sources
+# Port trace of the 3.1 sources against a reference
 
 package require json
 
@@ -68,7 +68,7 @@ proc copy_prefixed {src_dir dst_dir prefix} {
 
 set src_dir [file join $out_dir src]
 file delete -force $src_dir
-set ref_files [copy_prefixed [file join $ref_src rtl] [file join $src_dir v11] v11_]
+set ref_files [copy_prefixed [file join $ref_src rtl] [file join $src_dir ref] ref_]
 set new_files [copy_prefixed [file join $new_src rtl] [file join $src_dir v31] v31_]
 
 # Count the RTL files that differ, which must be some, or the run would compare one source with itself
@@ -132,17 +132,17 @@ puts "trace: 3.1 top has [llength $inputs] inputs and [llength $outputs] outputs
 
 # Write the twin top
 set twin {}
-lappend twin "// Port trace twin of the 1.1 and 3.1 tops" ""
+lappend twin "// Port trace twin of the reference and 3.1 tops" ""
 lappend twin $header
 lappend twin "" "  timeunit 1ns;" "  timeprecision 1ps;" ""
 lappend twin "  localparam int REPORTED_MISMATCHES = 20;" ""
 lappend twin "  // Outputs of each copy"
 foreach port $outputs {
     lassign $port name range
-    lappend twin "  logic $range v11_$name;" "  logic $range v31_$name;"
+    lappend twin "  logic $range ref_$name;" "  logic $range v31_$name;"
 }
 set overrides [join [lmap name $parameters {format ".%s(%s)" $name $name}] ", "]
-foreach copy {v11 v31} {
+foreach copy {ref v31} {
     set connections [lmap name $inputs {format "    .%s (%s)" $name $name}]
     foreach port $outputs {
         lappend connections [format "    .%s (%s_%s)" [lindex $port 0] $copy [lindex $port 0]]
@@ -160,14 +160,14 @@ lappend twin "" "  function automatic void mismatch(input string port, input str
 lappend twin "                                  input string new_value);"
 lappend twin "    mismatches++;"
 lappend twin "    if (mismatches <= REPORTED_MISMATCHES)"
-lappend twin "      \$error(\"trace: %s differs after %s at %.3f ns: 1.1 %s, 3.1 %s\", port, clock_edge, \$realtime, old_value,"
+lappend twin "      \$error(\"trace: %s differs after %s at %.3f ns: reference %s, 3.1 %s\", port, clock_edge, \$realtime, old_value,"
 lappend twin "             new_value);"
 lappend twin "  endfunction"
 lappend twin "" "  function automatic void compare_ports(input string clock_edge);"
 foreach port $outputs {
     set name [lindex $port 0]
-    lappend twin "    if (v11_$name !== v31_$name)"
-    lappend twin "      mismatch(\"$name\", clock_edge, \$sformatf(\"%h\", v11_$name), \$sformatf(\"%h\", v31_$name));"
+    lappend twin "    if (ref_$name !== v31_$name)"
+    lappend twin "      mismatch(\"$name\", clock_edge, \$sformatf(\"%h\", ref_$name), \$sformatf(\"%h\", v31_$name));"
 }
 lappend twin "  endfunction"
 lappend twin "" "  // Compare 1 ps after every edge of both clocks"

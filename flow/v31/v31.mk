@@ -30,8 +30,6 @@ V31_TARGETS = $(addprefix v31-,$(V31_STAGES)) v31-signoff v31-signoff-run v31-ow
 
 # Flow stages, synthesis at 833 ps and equivalence, each as in 3.0
 # The 3.1 sources are made first, unless the caller has made them (V31_SOURCES empty).
-V31_SOURCES ?= v31-src
-
 $(addprefix v31-,$(V31_STAGES)): v31-%: $(V31_SOURCES)
 	$(MAKE) --no-print-directory $* $(V31_FLOW)
 
