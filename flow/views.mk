@@ -7,6 +7,7 @@ VIEWS_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEWS_SDC = $(VIEWS_DIR)/work/naxos_gemv_model.sdc
+VIEWS_SHIFT_SDC ?= constraints/naxos_gemv_shift.sdc
 VIEWS_INPUTS = $(FLOW_KEYS)/final $(FLOW_CONFIG_FILES) flow/views.tcl flow/handoff_sdc.tcl \
 	scripts/views_readback.py scripts/views_readback.tcl scripts/views_common.tcl $(wildcard constraints/*.sdc)
 VIEWS_ENV = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" \
@@ -37,7 +38,7 @@ views: final
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_DIR)/naxos_gemv.lef, \
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/work && \
 	  for mode in $(VIEW_MODES); do \
-	    $(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/$$([ $$mode = func ] && echo $(SYNTH_SDC) || echo constraints/naxos_gemv_shift.sdc) \
+	    $(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/$$([ $$mode = func ] && echo $(SYNTH_SDC) || echo $(VIEWS_SHIFT_SDC)) \
 	      $(call flow_script,flow/handoff_sdc.tcl,views_$$mode) LOG_DIR=$(abspath $(VIEWS_DIR)/logs) || exit 1; \
 	  done && \
 	  grep -v '^set_driving_cell' $(VIEWS_DIR)/naxos_gemv_func.sdc > $(VIEWS_SDC) && \

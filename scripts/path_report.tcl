@@ -276,6 +276,9 @@ if {$mode eq "func"} {
   lappend kinds \
     "scan in" {setup hold} [list -from [ports {scan_in[*]}]] \
     "scan out" {setup hold} [list -to [ports {scan_out[*]}]]
+  if {[info exists ::env(PATHS_SCAN_ENABLE)] && $::env(PATHS_SCAN_ENABLE)} {
+    lappend kinds "scan enable" {setup hold} [list -from [ports scan_en]]
+  }
 }
 lappend kinds "all paths" {setup hold} {}
 

@@ -5,6 +5,7 @@ PATH_REPORT_DEF ?= $(FINAL_DIR)/naxos_gemv.def
 PATH_REPORT_PARASITICS ?= build/signoff/naxos_gemv/parasitics
 PATH_REPORT_SDC_func ?= $(SYNTH_SDC)
 PATH_REPORT_SDC_shift ?= constraints/naxos_gemv_shift.sdc
+PATH_REPORT_SCAN_ENABLE ?= 0
 PATH_REPORT_OPENROAD = openroad -exit -no_splash -no_init -threads 1
 PATH_REPORT_RUNS = func:SS func:FF shift:SS shift:FF
 PATH_REPORT_COLUMNS = mode corner check kind slack_ps depth launch_clock_ps start_ps cells_ps wires_ps \
@@ -24,6 +25,7 @@ path-report:
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  PATHS_DEF=$(PATH_REPORT_DEF) PATHS_SPEF=$(PATH_REPORT_PARASITICS)/$$corner.spef \
 	    PATHS_SDC=$$([ $$mode = func ] && echo $(PATH_REPORT_SDC_func) || echo $(PATH_REPORT_SDC_shift)) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	    PATHS_SCAN_ENABLE=$(PATH_REPORT_SCAN_ENABLE) \
 	    PATHS_TABLE=$(PATH_REPORT_DIR)/$${mode}_$$corner.tsv \
 	    $(PATH_REPORT_OPENROAD) scripts/path_report.tcl > $(PATH_REPORT_DIR)/$${mode}_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \

@@ -12,10 +12,10 @@ gds = "build/v31/flow/final/naxos_gemv.gds"
 name = "func"
 sdc = ["constraints/naxos_gemv_v3_func.sdc"]
 
-# scan shift, both clocks at 10 ns
+# scan shift, both clocks at 10 ns, with the scan enable timed
 [[mode]]
 name = "shift"
-sdc = ["constraints/naxos_gemv_shift.sdc"]
+sdc = ["constraints/naxos_gemv_v3_1_shift.sdc"]
 
 # own SRAM models, since the kit's ORs writes and the 64x256 has none
 [[macro]]

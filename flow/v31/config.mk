@@ -2,6 +2,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../v3/config.mk
 
+# The 3.0 functional mode, and a shift mode that times the scan enable
+export NAXOS_MODE_SDC_FILES = $(PROJECT_DIR)/constraints/naxos_gemv_v3_func.sdc \
+  $(PROJECT_DIR)/constraints/naxos_gemv_v3_1_shift.sdc
+
 # SRAM clock gates beside the macros' clock pins, fixed before the first placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/v31/macro_gates.tcl
 

@@ -19,7 +19,8 @@ V31_CHECKS = $(V31_FLOW) CHECKS_DIR=$(V31_BUILD)/checks SIGNOFF_OUT=$(V31_SIGNOF
 	LIMITS_FILE=signoff/naxos_gemv_v3.limits.toml \
 	CHECKS_NETLIST=$(V31_FINAL_DIR)/naxos_gemv.v CHECKS_DEF=$(V31_FINAL_DIR)/naxos_gemv.def \
 	CHECKS_DB=$(V31_FINAL_DIR)/naxos_gemv.odb
-V31_VIEWS = $(V31_FLOW) VIEWS_SIGNOFF=$(V31_SIGNOFF_OUT)
+V31_SHIFT_SDC = constraints/naxos_gemv_v3_1_shift.sdc
+V31_VIEWS = $(V31_FLOW) VIEWS_SIGNOFF=$(V31_SIGNOFF_OUT) VIEWS_SHIFT_SDC=$(V31_SHIFT_SDC)
 
 V31_STAGES = synth floorplan place cts grt route final picture check-floorplan density trial-report \
 	congestion-picture eco equiv-placed equiv-final
@@ -60,7 +61,8 @@ v31-views-check: $(V31_SOURCES)
 
 v31-path-report: $(V31_SOURCES)
 	$(MAKE) --no-print-directory path-report $(V31_FLOW) PATH_REPORT_DIR=$(V31_BUILD)/paths \
-	  PATH_REPORT_DEF=$(V31_FINAL_DIR)/naxos_gemv.def PATH_REPORT_PARASITICS=$(V31_SIGNOFF_OUT)/parasitics
+	  PATH_REPORT_DEF=$(V31_FINAL_DIR)/naxos_gemv.def PATH_REPORT_PARASITICS=$(V31_SIGNOFF_OUT)/parasitics \
+	  PATH_REPORT_SDC_shift=$(V31_SHIFT_SDC) PATH_REPORT_SCAN_ENABLE=1
 
 # Same die and pins as 2.0
 # The 3.0 footprint check, pointed at the 3.1 LEF and a folder of its own.
