@@ -68,6 +68,21 @@ from = ["presetn"]
 to = ["u_apb_rst.meta_n"]
 reason = "the APB reset pin is asynchronous and reaches only its two-flop synchronizer"
 
+# Reset pins in shift mode, where the scan enable is free
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_core_rst.meta_n"]
+reason = "with the scan enable timed and not held, the core reset pin still reaches only its synchronizer's first stage, through that scan flop's data input"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["presetn"]
+to = ["u_apb_rst.meta_n"]
+reason = "with the scan enable timed and not held, the APB reset pin still reaches only its synchronizer's first stage, through that scan flop's data input"
+
 # Job configuration captured at START
 [[crossing]]
 scheme = "qualified"
