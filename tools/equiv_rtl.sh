@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the 3.1 RTL with the 1.1 RTL
+# Equivalence of the 3.1 RTL with the same RTL without the SRAM clock gates
 
 set -u -o pipefail
 out_dir=$1
@@ -72,7 +72,7 @@ run_job() {
   return $code
 }
 
-# Whole top with the macros as boxes: the 3.1 netlist against the 3.1 RTL, then against the 1.1 RTL
+# Whole top with the macros as boxes: the 3.1 netlist against the 3.1 RTL, then against the ungated RTL
 for attempt in net-vs-3v1:$new_src net-vs-1v1:$old_src net-vs-1v1-enables:$old_src; do
   name=${attempt%%:*}
   src=${attempt#*:}
@@ -89,7 +89,7 @@ for attempt in net-vs-3v1:$new_src net-vs-1v1:$old_src net-vs-1v1-enables:$old_s
   run_job "$name"
 done
 
-# Whole top, the 1.1 reference against the 3.1 reference
+# Whole top, the ungated reference against the 3.1 reference
 name=ref-vs-ref-enables
 mkdir -p "$out_dir/$name/in"
 for side in old:$old_src new:$new_src; do
@@ -142,7 +142,7 @@ if cmp -s "$out_dir/$name/in/net.v" "$out_dir/$fault/in/net.v"; then
 fi
 run_job "$fault"
 
-# SRAM wrappers one by one with the macro models: the 3.1 wrapper built by synthesis against the 1.1 wrapper
+# SRAM wrappers one by one with the macro models: the 3.1 wrapper built by synthesis against the ungated wrapper
 # The last two jobs repeat the smallest wrapper without the enable rule and with the gate enable inverted. A fault
 # passes the self-check on exit 1 or 2, because the checker can end a real difference without an answer.
 unit_libs=$(printf '%s\n' $CELL_LIBS | grep -v SLVT | tr '\n' ' ')
@@ -156,7 +156,7 @@ for pair in $wrappers naxos_sram_64x21:fakeram7_64x21:plain naxos_sram_64x21:fak
     sed -i 's/\.enable      (ce),/.enable      (~ce),/' "$out_dir/$name/rtl/$wrapper.sv"
     grep -q '(~ce)' "$out_dir/$name/rtl/$wrapper.sv" || { echo "equiv-rtl: fault not applied"; exit 1; }
   fi
-  echo "equiv-rtl: writing the 1.1 reference and the 3.1 netlist of $wrapper for $name"
+  echo "equiv-rtl: writing the ungated reference and the 3.1 netlist of $wrapper for $name"
   $GATESYN ref --top "$wrapper" $(lib_args $unit_libs) --findings "$out_dir/$name/in/ref.findings" \
     -o "$out_dir/$name/in/ref.v" "$old_src/rtl/$wrapper.sv" "$old_src/sim/$macro.sv" > "$out_dir/$name/ref.log" 2>&1
   $GATESYN "$tools_dir/sram_unit_synth.tcl" "$out_dir/$name/in" "$wrapper" "$out_dir/$name"/rtl/*.sv \
@@ -181,14 +181,14 @@ expected=$(for pair in $wrappers; do echo "${pair%%:*}.sv"; done | sort | tr '\n
 
 cat "$summary"
 
-# Judge the proof of 3.1 against 1.1
+# Judge the proof of 3.1 against the ungated RTL
 whole=$(awk '$1 == "net-vs-1v1-models" {print $2}' "$summary")
 whole_fault=$(awk '$1 == "net-vs-1v1-models-fault" {print $2}' "$summary")
 if [ "$whole" = 0 ] && { [ "$whole_fault" = 1 ] || [ "$whole_fault" = 2 ]; }; then
-  echo "equiv-rtl: 3.1 RTL proved equal to 1.1 RTL on the whole top, with the macro models"
+  echo "equiv-rtl: 3.1 RTL proved equal to the ungated RTL on the whole top, with the macro models"
 elif [ $units_failed -eq 0 ]; then
-  echo "equiv-rtl: 3.1 RTL proved equal to 1.1 RTL wrapper by wrapper, with the macro models; every other file is the same"
+  echo "equiv-rtl: 3.1 RTL proved equal to the ungated RTL wrapper by wrapper, with the macro models; every other file is the same"
 else
-  echo "equiv-rtl: FAIL no proof of the 3.1 RTL against the 1.1 RTL"
+  echo "equiv-rtl: FAIL no proof of the 3.1 RTL against the ungated RTL"
   exit 1
 fi

@@ -123,7 +123,7 @@ mutant-proofs-checker:
 	MUTANT_CHECKER_BUDGET=$(MUTANT_CHECKER_BUDGET) MUTANT_CHECKER=tools/mutant_checker.sh \
 	MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) MUTANT_PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) scripts/mutant_proofs.sh
 
-# Equivalence of the 3.1 RTL with the 1.1 RTL
+# Equivalence of the 3.1 RTL with the same RTL without the SRAM clock gates
 # The whole top is tried with the macros as boxes, where their clock pins differ, and with the macros built from
 # their simulation models. Each SRAM wrapper is then proved on its own with its model and the clock gate taken as
 # an enable, and the target passes on either proof.
@@ -133,7 +133,7 @@ EQUIV_RTL_BUDGET ?= 1500
 .PHONY: v31-equiv-rtl
 
 v31-equiv-rtl:
-	$(MAKE) --no-print-directory v31-synth V31_SOURCES=$(V31_SOURCES)
+	$(MAKE) --no-print-directory v31-synth $(V31_REF_SOURCES) V31_SOURCES=$(V31_SOURCES)
 	GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	EQUIV_RTL_BUDGET=$(EQUIV_RTL_BUDGET) tools/equiv_rtl.sh $(V31_EQUIV_RTL_DIR) $(ECO_SRC) $(V31_SRC) \
+	EQUIV_RTL_BUDGET=$(EQUIV_RTL_BUDGET) tools/equiv_rtl.sh $(V31_EQUIV_RTL_DIR) $(V31_REF_SRC) $(V31_SRC) \
 	  $(V31_SYNTH_DIR)/naxos_gemv.v $(V31_SYNTH_DIR)/stages
