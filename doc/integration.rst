@@ -617,8 +617,14 @@ again with the new models.
 
 An SRAM now receives a clock edge only on the cycles on which it is accessed. On the workload the activation
 macros are accessed on 6.1% of the cycles, the merge macros on 2.9% and the weight banks on 94.2%, so the
-macros' clock pins draw 12.9 mW instead of 32.3 mW. Nothing at the ports changes: the ports of the 3.1 RTL were
-compared with those of the 1.1 RTL at every clock edge of every bench run.
+macros' clock pins draw 12.9 mW instead of 32.3 mW. The gates change nothing at the ports: the ports of the 3.1
+RTL were compared with those of the same RTL without the gates at every clock edge of every bench run.
+
+3.1 also corrects two outcomes of the earlier releases at the APB port, a transfer that meets the start of an
+APB reset and an error event just before ``presetn`` rises (interface specification, section Release 3.1). Its
+stand-alone shift constraints time ``scan_en``. Drive it with at most 4 ns of delay after the ``clk`` edge, 40%
+of the shift period, as for the scan inputs. The paths from ``scan_en`` to the ``pclk`` registers are bounded
+to one shift period from that ``clk`` edge.
 
 .. list-table::
    :header-rows: 1

@@ -307,12 +307,16 @@ Each transfer takes three ``pclk`` cycles, because the port inserts one wait sta
      - ``apb_rdata`` and ``apb_slverr`` valid. The transfer ends at the closing edge, where a write takes
        effect.
 
-``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are registered, and ``apb_ready`` is high for exactly one
-cycle per transfer. A read returns the register contents at the edge that ends the first access cycle, one
-cycle before the closing edge. ``apb_rdata`` reads 0 in every other cycle and in a write. A new setup phase
-may follow directly. While the APB reset is asserted inside the block, ``apb_ready`` stays 0 and no transfer
-completes. A transfer that is under way when the reset releases gets extra wait states and is then served
-normally.
+``apb_rdata`` and ``apb_slverr`` are registered, and ``apb_ready`` is a register that the synchronized APB
+reset holds low. ``apb_ready`` is high for exactly one cycle per transfer. A read returns the register contents
+at the edge that ends the first access cycle, one cycle before the closing edge. ``apb_rdata`` reads 0 in every
+other cycle and in a write. A new setup phase may follow directly.
+
+While the APB reset is asserted inside the block, ``apb_ready`` stays 0 and no transfer completes. Counting the
+rising ``pclk`` edge that samples ``presetn`` low as the first, ``apb_ready`` is 0 from the second edge on, and
+a transfer that closes at the first or second edge takes effect. Counting the first edge that samples
+``presetn`` high again as the first, ``apb_ready`` stays 0 up to the third edge. A transfer that was under way
+gets extra wait states, closes at the fourth edge and is served normally.
 
 Register map
 ------------
@@ -688,3 +692,25 @@ Release 3.0 runs ``clk`` at up to 1.2 GHz with the RTL of 1.1, so every cycle co
 for it unchanged, and the times that follow from them scale with the period. A tile still takes 64 cycles, so
 the weight stream carries up to 40.8 GB/s at 1.2 GHz against 34 GB/s at 1.0 GHz. The clocks, port delays and
 other integration rules of 3.0 are in the integration notes.
+
+Release 3.1
+===========
+
+Release 3.1 corrects two outcomes of releases 1.0 to 3.0 at the APB port. Each is now as the sections above
+describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Releases 1.0 to 3.0
+     - Release 3.1
+   * - A transfer whose last access cycle begins at the second ``pclk`` edge that samples ``presetn`` low.
+     - ``apb_ready`` was 1 in that cycle, and the transfer closed at the edge at which the registers took their
+       reset. A write was lost, and a read returned the contents from before the reset.
+     - ``apb_ready`` is 0 from the second edge on. The transfer waits through the reset and closes at the
+       fourth edge after ``presetn`` rises.
+   * - An error whose event comes in the last few ``clk`` cycles before ``presetn`` rises.
+     - Reported a few ``pclk`` cycles after the reset, so ERROR read 0 and then the bit of that kind.
+     - Discarded, as every error whose event comes before ``presetn`` rises.

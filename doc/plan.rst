@@ -452,7 +452,7 @@ Clock-domain crossings
    * - APB reset level
      - pclk to clk
      - ``u_apb_rst.sync_n`` through ``naxos_sync`` (``u_reset_to_core``). While it is up the core drops its
-       pending error events.
+       error events, new and pending.
 
 The synchronizers of the crossings have no reset. After a reset of one domain its logic thus sees the true
 levels of the other domain from the first cycle, and no reset value can pose as a request or a withdrawn
@@ -480,10 +480,10 @@ The APB side sets an error bit when it sees a request high and its acknowledge l
 for that kind. It raises the acknowledge in all cases, and it is armed from the first cycle in which it sees
 the request low. After an APB reset no kind is armed, so a request that was up across the reset is
 acknowledged without setting the bit. After a core reset all error requests are 0. Neither reset alone can
-therefore create a false error. The core also sees the APB reset, through its own synchronizer, and clears its
-pending bits and ignores new pending events while it does. Without that, which was the case in release 1.0, an
-event held in a pending bit during an APB reset raised a second request after the APB side had re-armed, and
-an error from before the reset was reported after it. An event that arrives while the request of its kind is up, or while the
+therefore create a false error. The core also sees the APB reset, through its own synchronizer, and drops
+every error event while it does, so that no request raised before ``presetn`` rises reaches an APB side that
+has re-armed. Release 1.0 drops none and releases 1.1 to 3.0 only the pending ones, so in those an event that
+meets no handshake in the last cycles before the release is reported after it. An event that arrives while the request of its kind is up, or while the
 acknowledge is still high, is held in a pending bit and raises a second request once the handshake has
 finished. Events that meet in the pending bit merge. A new event at the edge of an ERROR write that clears
 its bit wins, so the bit stays set.
@@ -501,6 +501,10 @@ Modes
      - ``clk`` at 1.0 GHz, ``pclk`` at 100 MHz, ``scan_en`` = 0.
    * - ``shift``
      - Both clocks at 10 ns, ``scan_en`` = 1.
+
+From release 3.1 the ``shift`` mode leaves ``scan_en`` free instead, so that sign-off times it after routing
+to every scan flop and clock gate, as an input of each clock with 4 ns (40% of the shift period) outside the
+block. Releases 1.0 to 3.0 hold it at 1 in that mode and leave it untimed.
 
 Scan
 ----

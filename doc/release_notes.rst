@@ -7,7 +7,8 @@ Release 3.1
 
 Release 3.1 is release 3.0 with 23% less power at the workload: 69.9 mW against 90.4 mW, under the goal of
 76.8 mW. It has 3.0's clock (1.2 GHz at SS), die, pins, floorplan, function and every other target, and
-replaces 3.0 in the same place. It is built from commit 8732507.
+replaces 3.0 in the same place. It also mends three faults that the earlier releases carry. It is built from
+commit e339bef, and its sign-off configuration gained two crossing entries in 1c197e8.
 
 What changed
 ------------
@@ -22,6 +23,16 @@ What changed
   The SLVT share falls from 20.20% to 7.96%.
 * 3.1's design description runs the locked bench at 833 ps. Synthesis keeps every register name, and 3.1's
   configuration has no ``[[retimed]]`` entry.
+* ``apb_ready`` is masked by the synchronized APB reset (``power/rtl/p2_apb_ready_in_reset.patch``), so a
+  transfer that meets the start of an APB reset waits through it and closes at the fourth ``pclk`` edge after
+  ``presetn`` rises, instead of closing at the edge at which the registers took their reset.
+* The core drops every error event while it sees the APB reset (``power/rtl/p3_error_events_in_apb_reset.patch``),
+  so an event in the last cycles before ``presetn`` rises is no longer reported after the reset.
+* The shift mode times ``scan_en`` (``constraints/naxos_gemv_v3_1_shift.sdc``), with 4 ns outside the block
+  against ``clk`` and a bound of one shift period to the ``pclk`` registers.
+* Two bench tests for the first two mends run inside ``test=apb_reset`` (``power/tests/bench.patch``), and the
+  port trace compares 3.1 with the same sources without the SRAM clock gates (run record APB reset faults and
+  the scan enable of 3.1).
 
 The levers and their costs are in the specification, section Power recovery (release 3.1), and the three
 trials in the run record Power recovery trials. The first trial, the gate alone at the x1 size, gave 71.6 mW
@@ -34,7 +45,7 @@ SLVT. The third added the SLVT recovery and is the release.
 
    * - Figure
      - 3.0 (6fdb302)
-     - 3.1 (8732507)
+     - 3.1 (8732507, before the mends)
    * - power at the workload
      - 90.44 mW
      - 69.92 mW
@@ -60,8 +71,16 @@ SLVT. The third added the SLVT recovery and is the release.
      - 1.88%
      - 1.81%
 
+The mended layout (e339bef, DEF b9af43a1) keeps +10.3 ps of setup at SS and +9.3 ps of hold at FF, and its
+worst rail drops 1.81% (run record Release run of 3.1 at e339bef).
+
 Sign-off
 --------
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of e339bef rebuilt 1.0, 1.1, 2.0 and 3.0 byte for byte
+and gave them ``SIGNOFF PASS`` again. 3.1 failed its crossings check there, for the reset pins in shift mode,
+which 1c197e8 lists, and stays unsigned for the two bench runs at 833 ps (run record Release run of 3.1 at
+e339bef). The first release run of 3.1 follows.
 
 ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 8732507, with empty build and home folders, rebuilt
 the 1.0, 1.1, 2.0, 3.0 and 3.1 layouts to DEFs 8adc2a1b, d1a66518, c977afb7, 77f2cb13 and 844b8a96, the first
@@ -89,7 +108,9 @@ Those of 3.0 hold, except the SLVT share. In addition:
 * Two runs of the locked bench fail at 833 ps on the 3.0 and 3.1 sources alike (run record Bench at 833 ps),
   so 3.1's bench, coverage, mutant and gate runs at 833 ps stand in ``signoff/pending`` and 3.1 cannot pass
   sign-off under the release bars. Coverage and mutants of the 3.1 sources pass at 1 ns.
-* Setup at SS keeps 15.2 ps, half of 3.0's, since the SLVT recovery spends slack down to 20 ps at global route.
+* Setup at SS keeps 10.3 ps, a third of 3.0's, since the SLVT recovery spends slack down to 20 ps at global route.
+* The REPEAT and STALE cases of the late-error mend pass on the unmended RTL too, since the ports cannot place
+  their drop close enough before ``presetn`` rises. Only RANGE is seen to fail without the mend.
 * The power figures rest on the macros' typical views, which charge the SRAM input pins nothing measurable
   although their tables hold 0.013 pJ a transition, and on the limits' assumed macro power.
 * The slow timing model is 22.4 ps pessimistic on the hold check of ``w_scale[2]``, beyond the views check's
@@ -97,6 +118,21 @@ Those of 3.0 hold, except the SLVT share. In addition:
 * The four-state check of the SRAM gate enables watches the block idle after reset and one register read, not
   under traffic. The equivalence of the 3.1 and 1.1 RTL holds only with the SRAMs built from their simulation
   models; with the macros as boxes the checker sees their clock pins differ.
+
+Faults of releases 1.0 to 3.0
+=============================
+
+Releases 1.0, 1.1, 2.0 and 3.0 carry three faults that release 3.1 mends. They are not rebuilt, and their
+sources, layouts and configurations stay as released.
+
+* An APB transfer whose last access cycle begins at the second ``pclk`` edge that samples ``presetn`` low
+  closes at the edge at which the APB registers take their reset. A write is then lost, a START starts no job,
+  and a read returns the contents from before the reset.
+* An error whose event comes in the last few ``clk`` cycles before ``presetn`` rises is reported a few
+  ``pclk`` cycles after the reset, against the interface specification's rule that it is discarded.
+* Both sign-off modes hold ``scan_en`` constant, so no sign-off check times the scan enable to the scan flops
+  and clock gates after routing, and the stand-alone shift constraints give it no budget. Only the layout
+  flow's repair after the clock tree times it.
 
 Release 3.0
 ===========

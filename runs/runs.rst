@@ -471,6 +471,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - placed 3.1 only
+   * - `APB reset faults and the scan enable of 3.1 <r34_apb_reset_mend_3v1.rst>`_
+     - 808ac33 and e339bef sources
+     - bench of the mended 3.1 sources, test=apb_reset fails before the mend and passes after; sign-off timing on the mended layout, then the early check with the revised shift constraints
+     - +10.3 ps (3.1)
+     - 0
+     - +9.3 ps (3.1)
+     - n/a
+     - n/a
+     - die 26,788 um2
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
