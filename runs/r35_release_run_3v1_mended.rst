@@ -57,6 +57,9 @@ The 3.1 figures of the same layout, from this run and from the timing and record
    * - static IR drop, worst rail (estimate)
      - 1.81% (VSS, 12.7 mV)
      - 1.81% (VSS, 12.7 mV), VDD 1.68%
+   * - power at the workload (estimate), cell area
+     - 69.92 mW, 7,083 um2
+     - 69.66 mW, 7,107 um2
    * - bench at 833 ps
      - 2 of 12 runs fail
      - the same two fail, ``test=apb_reset`` with the new tests passes (83,906 cycles)
