@@ -78,8 +78,9 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of e339bef rebuilt 1.0, 1.1, 2.0 and 3.0 byte for byte
-and gave them ``SIGNOFF PASS`` again. 3.1 failed its crossings check there, for the reset pins in shift mode,
-which 1c197e8 lists, and stays unsigned for the two bench runs at 833 ps (run record Release run of 3.1 at
+and gave them ``SIGNOFF PASS`` again. 3.1 ended ``SIGNOFF FAIL`` with 23 checks passed. Its crossings check
+failed for the reset pins in shift mode, which 1c197e8 lists, its record for the moved figures, renewed in
+f9e3c11, and it stays unsigned for the two bench runs at 833 ps (run record Release run of 3.1 at
 e339bef). The first release run of 3.1 follows.
 
 ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 8732507, with empty build and home folders, rebuilt

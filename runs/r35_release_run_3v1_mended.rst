@@ -9,6 +9,8 @@ reset faults and the scan enable of 3.1, with empty build and home folders and a
    SIGNOFF PASS naxos_gemv_eco: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF PASS naxos_gemv_v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS naxos_gemv_v3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL naxos_gemv_v3_1 (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, crossings,
+     record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,8 @@ reset faults and the scan enable of 3.1, with empty build and home folders and a
 
 The mends left the four earlier levels untouched, and they sign off again under the release bars at e339bef.
 
-3.1 failed its crossings check in this run::
+3.1's bench, coverage, mutant and gate failures are the two bench runs at 833 ps (run record Bench at 833 ps),
+and its record failed because the figures of the mended layout moved. It failed its crossings check too::
 
    FAIL  crossings    8 of 9 items passed, 607 s
      fail unlisted/shift: 2 crossings with no [[crossing]] entry: presetn (asynchronous) to u_apb_rst.meta_n
