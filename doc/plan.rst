@@ -503,8 +503,8 @@ Modes
      - Both clocks at 10 ns, ``scan_en`` = 1.
 
 From release 3.1 the ``shift`` mode leaves ``scan_en`` free instead, so that sign-off times it after routing
-to every scan flop and clock gate, as an input of each clock with 4 ns (40% of the shift period) outside the
-block. Releases 1.0 to 3.0 hold it at 1 in that mode and leave it untimed.
+to every scan flop and clock gate, with 4 ns (40% of the shift period) outside the block against ``clk`` and a
+bound of one shift period to the ``pclk`` registers. Releases 1.0 to 3.0 hold it at 1 in that mode and leave it untimed.
 
 Scan
 ----

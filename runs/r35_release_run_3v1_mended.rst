@@ -63,6 +63,12 @@ The 3.1 figures of the same layout, from this run and from the timing and record
    * - power at the workload (estimate), cell area
      - 69.92 mW, 7,083 um2
      - 69.66 mW, 7,107 um2
+   * - SLVT share, scoreboard loop, port register skew
+     - 7.96%, +88 ps, 13.7 ps
+     - 11.26%, +97 ps, 16.4 ps
+   * - routed netlist against the 3.1 RTL, floorplan check
+     - equivalent, passed
+     - equivalent, passed
    * - bench at 833 ps
      - 2 of 12 runs fail
      - the same two fail, ``test=apb_reset`` with the new tests passes (83,906 cycles)
