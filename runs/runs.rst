@@ -480,6 +480,33 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - die 26,788 um2
+   * - `Release run of 3.1 at e339bef <r35_release_run_3v1_mended.rst>`_
+     - e339bef
+     - make signoff --release from a clean clone, SIGNOFF PASS for 1.0, 1.1, 2.0 and 3.0 (DEFs byte for byte), SIGNOFF FAIL for 3.1 (bench at 833 ps, crossings in shift mode, record)
+     - +10.3 ps (3.1)
+     - 0
+     - +9.3 ps (3.1)
+     - n/a
+     - 0
+     - die 26,788 um2, cells 7,107 um2, 69.7 mW (3.1)
+   * - 3.1 record and crossings on the mended layout
+     - 1c197e8 configuration, working folder
+     - sign-off crossings alone passed; figure checks with --record renewed the 3.1 record
+     - +10.3 ps (3.1)
+     - 0
+     - +9.3 ps (3.1)
+     - n/a
+     - n/a
+     - cells 7,107 um2, 69.66 mW
+   * - CI of the mended 3.1
+     - 1c197e8
+     - make ci from a clean clone, 1807 s beside the release run, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed 3.1 only
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
