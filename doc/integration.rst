@@ -154,9 +154,11 @@ from the clock edge to an output pin or from an input pin to its register.
      - 0, 4 ns
      - 6 ns less uncertainty
 
-Each output comes straight from a register, and each input is captured in a register near its pin. Setup is
-signed off at SS (0.63 V, 100 C) and hold at SS and FF. Your logic must deliver each input within its maximum
-input delay after the clock edge, and it can use the output delay as its own budget after each output pin.
+Each output comes straight from a register, and each input is captured in a register near its pin. In release
+3.1, ``apb_ready`` and ``apb_rdata`` pass one AND gate with the synchronized APB reset after their registers.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Your logic must deliver each input within its
+maximum input delay after the clock edge, and it can use the output delay as its own budget after each output
+pin.
 
 Timing models
 =============

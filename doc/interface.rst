@@ -186,7 +186,8 @@ Ports
      - Scan chain outputs. The RTL ties them low, but in the layout each one carries the last flop of its
        chain and toggles in functional mode too, so you must ignore them outside scan shift.
 
-Every output comes straight from a register. Inputs are sampled on the rising edge of their clock.
+Every output comes straight from a register, except ``apb_ready`` and ``apb_rdata``, which pass one AND gate
+with the synchronized APB reset after their registers. Inputs are sampled on the rising edge of their clock.
 
 Streaming ports
 ===============
@@ -307,16 +308,16 @@ Each transfer takes three ``pclk`` cycles, because the port inserts one wait sta
      - ``apb_rdata`` and ``apb_slverr`` valid. The transfer ends at the closing edge, where a write takes
        effect.
 
-``apb_rdata`` and ``apb_slverr`` are registered, and ``apb_ready`` is a register that the synchronized APB
-reset holds low. ``apb_ready`` is high for exactly one cycle per transfer. A read returns the register contents
-at the edge that ends the first access cycle, one cycle before the closing edge. ``apb_rdata`` reads 0 in every
+``apb_slverr`` is registered. ``apb_ready`` and ``apb_rdata`` are registers that the synchronized APB reset
+holds at 0. ``apb_ready`` is high for exactly one cycle per transfer. A read returns the register contents at
+the edge that ends the first access cycle, one cycle before the closing edge. ``apb_rdata`` reads 0 in every
 other cycle and in a write. A new setup phase may follow directly.
 
-While the APB reset is asserted inside the block, ``apb_ready`` stays 0 and no transfer completes. Counting the
-rising ``pclk`` edge that samples ``presetn`` low as the first, ``apb_ready`` is 0 from the second edge on, and
-a transfer that closes at the first or second edge takes effect. Counting the first edge that samples
-``presetn`` high again as the first, ``apb_ready`` stays 0 up to the third edge. A transfer that was under way
-gets extra wait states, closes at the fourth edge and is served normally.
+While the APB reset is asserted inside the block, ``apb_ready`` and ``apb_rdata`` stay 0 and no transfer
+completes. Counting the rising ``pclk`` edge that samples ``presetn`` low as the first, both are 0 from the
+second edge on, and a transfer that closes at the first or second edge takes effect. Counting the first edge
+that samples ``presetn`` high again as the first, ``apb_ready`` stays 0 up to the third edge. A transfer that
+was under way gets extra wait states, closes at the fourth edge and is served normally.
 
 Register map
 ------------
@@ -697,7 +698,7 @@ Release 3.1
 ===========
 
 Release 3.1 corrects two outcomes of releases 1.0 to 3.0 at the APB port. Each is now as the sections above
-describe.
+describe. In releases 1.0 to 3.0, ``apb_ready`` and ``apb_rdata`` come straight from their registers.
 
 .. list-table::
    :header-rows: 1
@@ -709,8 +710,8 @@ describe.
    * - A transfer whose last access cycle begins at the second ``pclk`` edge that samples ``presetn`` low.
      - ``apb_ready`` was 1 in that cycle, and the transfer closed at the edge at which the registers took their
        reset. A write was lost, and a read returned the contents from before the reset.
-     - ``apb_ready`` is 0 from the second edge on. The transfer waits through the reset and closes at the
-       fourth edge after ``presetn`` rises.
+     - ``apb_ready`` and ``apb_rdata`` are 0 from the second edge on. The transfer waits through the reset and
+       closes at the fourth edge after ``presetn`` rises.
    * - An error whose event comes in the last few ``clk`` cycles before ``presetn`` rises.
      - Reported a few ``pclk`` cycles after the reset, so ERROR read 0 and then the bit of that kind.
      - Discarded, as every error whose event comes before ``presetn`` rises.
