@@ -56,16 +56,16 @@ naxos_gemv_v3,synth_cells,35755
 naxos_gemv_v3,timed_endpoints,42516
 naxos_gemv_v3,wire_length_um,506930
 naxos_gemv_v3_1,bench_throughput_pct,95.8
-naxos_gemv_v3_1,cell_area_um2,7107.17
+naxos_gemv_v3_1,cell_area_um2,7240.27
 naxos_gemv_v3_1,core_area_um2,25367.5
 naxos_gemv_v3_1,die_area_um2,26788.1
 naxos_gemv_v3_1,excepted_endpoints,393
 naxos_gemv_v3_1,exceptions,14
-naxos_gemv_v3_1,hold_slack_ns,0.009298
+naxos_gemv_v3_1,hold_slack_ns,0.003915
 naxos_gemv_v3_1,max_delays_ns,11.833
 naxos_gemv_v3_1,period_ns,0.833
-naxos_gemv_v3_1,power_mw,69.6583
-naxos_gemv_v3_1,setup_slack_ns,0.010266
-naxos_gemv_v3_1,synth_cells,35180
+naxos_gemv_v3_1,power_mw,70.6583
+naxos_gemv_v3_1,setup_slack_ns,0.017298
+naxos_gemv_v3_1,synth_cells,36673
 naxos_gemv_v3_1,timed_endpoints,52354
-naxos_gemv_v3_1,wire_length_um,489004
+naxos_gemv_v3_1,wire_length_um,487059
