@@ -634,59 +634,59 @@ to one shift period from that ``clk`` edge.
 
    * - Figure
      - 3.0 (6fdb302)
-     - 3.1 (8732507)
+     - 3.1 (3a7ebc4)
      - Run of 3.1
    * - power at the workload (estimate)
      - 90.4 mW
-     - 69.9 mW
-     - Release run of 3.1
+     - 70.7 mW
+     - Sign-off run of 3.1
    * - macros, assumed power included
      - 63.2 mW
      - 43.9 mW
-     - Release run of 3.1, power breakdown
+     - Sign-off run of 3.1, power breakdown
    * - clock tree (buffers and gates)
      - 4.2 mW
-     - 4.0 mW
-     - Release run of 3.1, power breakdown
+     - 4.1 mW
+     - Sign-off run of 3.1, power breakdown
    * - registers and other logic
      - 21.6 mW
-     - 20.7 mW
-     - Release run of 3.1, power breakdown
+     - 21.3 mW
+     - Sign-off run of 3.1, power breakdown
    * - leakage (macros 1.29 mW in both)
      - 1.44 mW
      - 1.38 mW
-     - Release run of 3.1
+     - Sign-off run of 3.1
    * - worst setup slack at SS, ``func``
      - +31.0 ps
-     - +15.2 ps
-     - Release run of 3.1
+     - +17.3 ps
+     - Sign-off run of 3.1
    * - worst hold slack at FF
      - +7.3 ps
-     - +8.0 ps
-     - Release run of 3.1
+     - +3.9 ps
+     - Sign-off run of 3.1
    * - scoreboard loop, worst setup slack at SS
      - +111 ps
-     - +88 ps
-     - Release run of 3.1, own check
+     - +18 ps
+     - Sign-off run of 3.1, own check
    * - port register skew
      - 14.6 ps
-     - 13.7 ps
-     - Release run of 3.1
+     - 25.1 ps
+     - Sign-off run of 3.1
    * - static IR drop inside the block, worst rail (estimate)
      - 1.88% (13.2 mV)
-     - 1.81% (12.7 mV)
-     - Release run of 3.1
+     - 1.79% (12.5 mV)
+     - Sign-off run of 3.1
    * - SLVT share of the cells
      - 20.20%
-     - 7.96%
-     - Release run of 3.1, own check
+     - 7.68%
+     - Sign-off run of 3.1, own check
 
 The macro figures keep the locked macro power of 3.0 (3.6 mW for each 64x256 and 256x128 macro and 0.6 mW for
 each 64x21, 30.0 mW in all), which sign-off adds to each macro for the IR analysis and the power figure, so the
 drop does not credit the gates. With the measured macro power alone, the worst rail would drop about 1.2%
 (specification, section Power recovery (release 3.1)).
 
-3.1 keeps 15.2 ps of setup slack at 1.2 GHz against 3.0's 31.0 ps, because SLVT cells were swapped back to LVT
+3.1 keeps 17.3 ps of setup slack at 1.2 GHz against 3.0's 31.0 ps, because SLVT cells were swapped back to LVT
 wherever 20 ps of slack stayed, so it leaks less and also serves at 1.0 GHz. Two runs of the bench fail at 833
 ps on 3.0 and 3.1 alike, from the bench's own timing (specification, section Known misses at 833 ps), so 3.1
 stands with those runs pending and is not signed off under the release bars.

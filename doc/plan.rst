@@ -1987,7 +1987,8 @@ Outcome of the trials
 
 The trials are in the run record Power recovery trials. Trial 1, the gate alone at the x1 size, measured 71.6 mW
 but clocked the macros 44 ps after their registers and added 1,418 hold buffers. Trial 2 sized the gates x4 and
-left 21.57% SLVT, above the bar. Trial 3 added the SLVT recovery and is the 3.1 layout (DEF 844b8a96).
+left 21.57% SLVT, above the bar. Trial 3 added the SLVT recovery. Its flow, run on the 3.1 sources with the APB
+mends, gives the 3.1 layout (DEF d6fd714f).
 
 .. list-table::
    :header-rows: 1
@@ -1995,34 +1996,35 @@ left 21.57% SLVT, above the bar. Trial 3 added the SLVT recovery and is the 3.1 
 
    * - Item
      - Plan
-     - Release 3.1 (Release run of 3.1, 8732507)
+     - Release 3.1 (Sign-off run of 3.1, 3a7ebc4)
    * - power at the workload
      - about 71.2 mW, 76.8 mW or less
-     - 69.9 mW
+     - 70.7 mW
    * - macros, clock tree, registers, logic
      - 45.2, 4.3, 10.3, 11.4 mW
-     - 45.2, 4.0, 10.3, 10.4 mW
+     - 45.2, 4.1, 10.4, 10.9 mW
    * - setup at SS / hold at FF
      - zero or better / positive
-     - +15.2 / +8.0 ps
+     - +17.3 / +3.9 ps
    * - scoreboard loop
      - one cycle, +52 ps or better
-     - +88 ps
+     - +18 ps
    * - SRAM clock offset from the registers, SS and FF
      - negative at both
-     - -20.5 to -42.0 ps at SS, -12.9 to -26.7 ps at FF
+     - -23.7 to -37.8 ps at SS, -17.1 to -25.2 ps at FF
    * - SLVT share
      - 20.20% or less
-     - 7.96%
+     - 7.68%
    * - static drop, worst rail
      - about 1.8% to 1.9%
-     - 1.81%
+     - 1.79%
    * - die and pins
      - 2.0's
      - 2.0's, footprint check
 
-Logic came 1.0 mW under the plan. Trial 3 has 1,932 fewer cells than 3.0 (42,723 against 44,655), 1,262 of them
-hold buffers (3,195 against 4,457). Which paths no longer needed them was not traced.
+Logic came 0.5 mW under the plan. The scoreboard loop missed its planned margin: its worst path, from the
+merge buffer's landing slot to the reducer's start register, keeps 18 ps, about the block's worst setup slack,
+so the loop still closes in one cycle but no longer has slack to spare.
 
 Throughput
 ==========
