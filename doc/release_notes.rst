@@ -5,10 +5,10 @@ Naxos-GEMV release notes
 Release 3.1
 ===========
 
-Release 3.1 is release 3.0 with 23% less power at the workload: 69.9 mW against 90.4 mW, under the goal of
+Release 3.1 is release 3.0 with 22% less power at the workload: 70.7 mW against 90.4 mW, under the goal of
 76.8 mW. It has 3.0's clock (1.2 GHz at SS), die, pins, floorplan, function and every other target, and
 replaces 3.0 in the same place. It also mends three faults that the earlier releases carry. It is built from
-commit e339bef, and its sign-off configuration gained two crossing entries in 1c197e8.
+commit 3a7ebc4 (DEF d6fd714f).
 
 What changed
 ------------
@@ -16,28 +16,27 @@ What changed
 * Each SRAM wrapper clocks its macro through the clock gate wrapper, enabled by the macro's chip enable, with
   the test enable tied low (patch ``power/rtl/p1_sram_clock_gates.patch`` on a copy of the 1.1 sources). The
   3.0 breakdown called for it: the ten SRAM clock pins drew 32.25 mW on every cycle, while eight of the macros
-  are idle on 94% or more of the cycles (run record Power breakdown of 3.0). This is the only RTL change.
+  are idle on 94% or more of the cycles (run record Power breakdown of 3.0).
 * The layout places each gate beside its macro's clock pin, sizes it x4, and hangs it three buffer levels
-  above the nearest register leaf, so the macros still take their edge 20 to 42 ps before their registers at SS.
+  above the nearest register leaf, so the macros take their edge 24 to 38 ps before their registers at SS.
 * After global route, SLVT cells go back to LVT wherever every path through them keeps 20 ps of setup slack.
-  The SLVT share falls from 20.20% to 7.96%.
+  The SLVT share falls from 20.20% to 7.68%.
 * 3.1's design description runs the locked bench at 833 ps. Synthesis keeps every register name, and 3.1's
   configuration has no ``[[retimed]]`` entry.
-* ``apb_ready`` is masked by the synchronized APB reset (``power/rtl/p2_apb_ready_in_reset.patch``), so a
-  transfer that meets the start of an APB reset waits through it and closes at the fourth ``pclk`` edge after
-  ``presetn`` rises, instead of closing at the edge at which the registers took their reset.
+* ``apb_ready`` and ``apb_rdata`` are masked by the synchronized APB reset (``power/rtl/p2_apb_port_in_reset.patch``),
+  so a transfer that meets the start of an APB reset waits through it and closes at the fourth ``pclk`` edge
+  after ``presetn`` rises, instead of closing at the edge at which the registers take their reset, and
+  ``apb_rdata`` stays 0 while ``apb_ready`` is 0.
 * The core drops every error event while it sees the APB reset (``power/rtl/p3_error_events_in_apb_reset.patch``),
   so an event in the last cycles before ``presetn`` rises is no longer reported after the reset.
 * The shift mode times ``scan_en`` (``constraints/naxos_gemv_v3_1_shift.sdc``), with 4 ns outside the block
   against ``clk`` and a bound of one shift period to the ``pclk`` registers.
-* Two bench tests for the first two mends run inside ``test=apb_reset`` (``power/tests/bench.patch``), and the
-  port trace compares 3.1 with the same sources without the SRAM clock gates (run record APB reset faults and
-  the scan enable of 3.1).
+* Three bench tests for the APB mends run inside ``test=apb_reset`` (``power/tests/bench.patch`` and
+  ``power/tests/bench_apb_reset_read.patch``), and the port trace compares 3.1 with the same sources without the
+  SRAM clock gates.
 
 The levers and their costs are in the specification, section Power recovery (release 3.1), and the three
-trials in the run record Power recovery trials. The first trial, the gate alone at the x1 size, gave 71.6 mW
-but clocked the macros 44 ps late and added 1,418 hold buffers. The second sized the gate x4 and left 21.57%
-SLVT. The third added the SLVT recovery and is the release.
+trials in the run record Power recovery trials.
 
 .. list-table::
    :header-rows: 1
@@ -45,61 +44,50 @@ SLVT. The third added the SLVT recovery and is the release.
 
    * - Figure
      - 3.0 (6fdb302)
-     - 3.1 (8732507, before the mends)
+     - 3.1 (3a7ebc4)
    * - power at the workload
      - 90.44 mW
-     - 69.92 mW
+     - 70.66 mW
    * - of it macros (30.0 mW assumed by the limits in both), clock tree, registers and logic
      - 64.51, 4.23, 10.31, 11.40 mW
-     - 45.18, 4.01, 10.32, 10.42 mW
+     - 45.18, 4.14, 10.43, 10.90 mW
    * - leakage
      - 1.44 mW
      - 1.38 mW
    * - setup at SS / hold at FF
      - +31.0 / +7.3 ps
-     - +15.2 / +8.0 ps
+     - +17.3 / +3.9 ps
    * - scoreboard loop
      - +111 ps
-     - +88 ps
+     - +18 ps
    * - SLVT share
      - 20.20%
-     - 7.96%
+     - 7.68%
    * - cells, cell area
      - 44,655, 7,218 um2
-     - 42,723, 7,083 um2
+     - 44,996, 7,240 um2
    * - static IR drop, worst rail
      - 1.88%
-     - 1.81%
-
-The mended layout (e339bef, DEF b9af43a1) keeps +10.3 ps of setup at SS and +9.3 ps of hold at FF, and its
-worst rail drops 1.81% (run record Release run of 3.1 at e339bef).
+     - 1.79%
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of e339bef rebuilt 1.0, 1.1, 2.0 and 3.0 byte for byte
-and gave them ``SIGNOFF PASS`` again. 3.1 ended ``SIGNOFF FAIL`` with 23 checks passed. Its crossings check
-failed for the reset pins in shift mode, which 1c197e8 lists, its record for the moved figures, renewed in
-f9e3c11, and it stays unsigned for the two bench runs at 833 ps (run record Release run of 3.1 at
-e339bef). The first release run of 3.1 follows.
+``make v31-signoff`` on a fresh clone of 3a7ebc4, with empty build and home folders and an empty environment but
+``PATH``, rebuilt the 3.1 layout to DEF d6fd714f, the same as in the working folder, and ran 3.1's sign-off and
+own checks (run record Sign-off run of 3.1 at 3a7ebc4)::
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 8732507, with empty build and home folders, rebuilt
-the 1.0, 1.1, 2.0, 3.0 and 3.1 layouts to DEFs 8adc2a1b, d1a66518, c977afb7, 77f2cb13 and 844b8a96, the first
-four byte for byte as in their release runs, and gave ``SIGNOFF PASS`` to 1.0, 1.1, 2.0 and 3.0 under the release
-bars, the rtl check of each included (run record Release run of 3.1):
-
-::
-
-   SIGNOFF FAIL naxos_gemv_v3_1 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record;
+   SIGNOFF OPEN naxos_gemv_v3_1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
      not applicable: frozen, antenna, rebuilt, levels, faults
 
-3.1 does not sign off. Its bench, coverage, mutant and gate failures are the two bench runs that fail at 833 ps on
-3.0 and 3.1 alike, and its record lacked five figures that were recorded after the run. Its rtl, power, ir,
-slack, drc, lvs and goals checks passed, and the routed netlist was proved equal to the 3.1 RTL. Of its own
-checks, the scan shift failed in that run for want of a model of the x4 gate, and passed once the model was added
-(02c11b2); the views check fails, since the slow timing model is 22.4 ps pessimistic on the hold of
-``w_scale[2]``, and stands pending. No timing violation was left on the routed 3.1 database, so the timing ECO
-stage had nothing to fix and was not run.
+Every check passed but the four that carry the two pending bench runs at 833 ps, so 3.1 is not signed off
+under the release bars. The routed netlist was proved equal to the 3.1 RTL, and the own checks passed: scan
+shift, SLVT share, scoreboard loop, outline, four-state, throughput, clock report, floorplan, views, views
+check, path report, the port trace and, after the 2.0 layout was built in the same clone, the footprint check.
+
+1.0, 1.1, 2.0 and 3.0 signed off under the release bars at e339bef, in a release run that rebuilt their layouts
+byte for byte (run record Release run of 3.1 at e339bef). Their sources, scripts and configurations have not
+changed since.
 
 Known weaknesses
 ----------------
@@ -108,14 +96,18 @@ Those of 3.0 hold, except the SLVT share. In addition:
 
 * Two runs of the locked bench fail at 833 ps on the 3.0 and 3.1 sources alike (run record Bench at 833 ps),
   so 3.1's bench, coverage, mutant and gate runs at 833 ps stand in ``signoff/pending`` and 3.1 cannot pass
-  sign-off under the release bars. Coverage and mutants of the 3.1 sources pass at 1 ns.
-* Setup at SS keeps 10.3 ps, a third of 3.0's, since the SLVT recovery spends slack down to 20 ps at global route.
+  sign-off under the release bars. Coverage and mutants of the 3.1 sources passed at 1 ns before the APB
+  mends, and were not run again at 1 ns since.
+* Setup at SS keeps 17.3 ps, about half of 3.0's, since the SLVT recovery spends slack down to 20 ps at global
+  route. The scoreboard loop is now one of the worst paths, with 18 ps.
+* Hold at FF keeps 3.9 ps beyond its 8 ps of uncertainty, a thin margin for flat timing at the level above,
+  where hold inside a block can read a few picoseconds worse.
+* ``apb_ready`` and ``apb_rdata`` pass an AND gate after their registers, so unlike the other outputs they are
+  not straight from a register.
 * The REPEAT and STALE cases of the late-error mend pass on the unmended RTL too, since the ports cannot place
   their drop close enough before ``presetn`` rises. Only RANGE is seen to fail without the mend.
 * The power figures rest on the macros' typical views, which charge the SRAM input pins nothing measurable
   although their tables hold 0.013 pJ a transition, and on the limits' assumed macro power.
-* The slow timing model is 22.4 ps pessimistic on the hold check of ``w_scale[2]``, beyond the views check's
-  bound; the cause was not traced.
 * The four-state check of the SRAM gate enables watches the block idle after reset and one register read, not
   under traffic. The equivalence of the 3.1 and 1.1 RTL holds only with the SRAMs built from their simulation
   models; with the macros as boxes the checker sees their clock pins differ.

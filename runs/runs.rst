@@ -507,6 +507,33 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - placed 3.1 only
+   * - `APB read data in an APB reset, and the 3.1 layout d6fd714f <r36_apb_read_data_3v1.rst>`_
+     - f8fcb7c, working folder
+     - 3.1 routed; sign-off figure checks, then --record (goals and record failed before it)
+     - +17.3 ps
+     - 0
+     - +3.9 ps
+     - 31, free tracks
+     - 0
+     - cells 7,240 um2, 70.66 mW
+   * - `Sign-off run of 3.1 at 3a7ebc4 <r37_signoff_3v1_3a7ebc4.rst>`_
+     - 3a7ebc4
+     - make v31-signoff from a clean clone, SIGNOFF OPEN (bench at 833 ps pending), own checks passed
+     - +17.3 ps
+     - 0
+     - +3.9 ps
+     - 31, free tracks
+     - 0
+     - die 26,788 um2, cells 7,240 um2, 70.7 mW
+   * - CI of the read data mend
+     - 3a7ebc4
+     - make ci from a clean clone, 1214 s beside the sign-off run, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed 3.1 only
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
