@@ -67,7 +67,9 @@ The first failure on the earlier p2 is the case above::
 The test was also seen to fail on three bad copies of the new sources: the 1.1 RTL without p2 (``apb_ready``
 at the third edge with ``presetn`` low), CFG not cleared by the reset (the read returned 0000000c), and read
 data loaded on writes too (``apb_rdata`` 00000a03 at the end of a write). Verilator gave the same verdicts and
-cycle counts as the simulator on both sources.
+cycle counts as the simulator on both sources, in a version of the test that relaxed the ``apb_ready`` check for
+every test. The check was then limited to this test, and the simulator runs above are of the final patch, as is
+sign-off's bench, which passed ``test=apb_reset`` in Verilator (run record Sign-off run of 3.1 at 3a7ebc4).
 
 Layout
 ------
