@@ -56,8 +56,8 @@ Own checks
      - pass
      - 3.1 LEF has the size and every pin shape of the rebuilt 2.0 LEF; a moved pin is found
 
-The views check had failed on the layouts of 8732507 and e339bef, where the slow timing model read the hold
-of ``w_scale[2]`` 22.4 ps pessimistic. On this layout every group lies within its bound, so its pending row was
+The views check had failed on the layout of 8732507, where the slow timing model read the hold of
+``w_scale[2]`` 22.4 ps pessimistic (run record Release run of 3.1), and was not run on that of e339bef. On this layout every group lies within its bound, so its pending row was
 removed. Its cause was not traced, so it can return with another layout.
 
 The footprint check needs the 2.0 views, which ``make v31-signoff`` does not build: in this clone it stopped on
@@ -68,7 +68,8 @@ Outside this run, ``make v31-equiv-rtl`` in the working folder proved the 3.1 RT
 the whole top with the SRAM simulation models, and each SRAM wrapper alone. Its check with a planted fault
 found the fault in a wrapper alone, but on the whole top it ended without an answer after 1,000 s (exit 2).
 
-``make ci`` passed on a second fresh clone of 3a7ebc4 in 1214 s, beside this run.
+``make ci`` passed on a second fresh clone of 3a7ebc4 in 1214 s, beside this run, and on a fresh clone of
+3053098, which adds documents, records and tool log excerpts, in 1314 s on an otherwise idle machine.
 
 Figures
 -------
