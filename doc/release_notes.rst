@@ -96,8 +96,9 @@ Those of 3.0 hold, except the SLVT share. In addition:
 
 * Two runs of the locked bench fail at 833 ps on the 3.0 and 3.1 sources alike (run record Bench at 833 ps),
   so 3.1's bench, coverage, mutant and gate runs at 833 ps stand in ``signoff/pending`` and 3.1 cannot pass
-  sign-off under the release bars. Coverage and mutants of the 3.1 sources passed at 1 ns before the APB
-  mends, and were not run again at 1 ns since.
+  sign-off under the release bars. At 1 ns every bench run of the 3.1 sources passes, with coverage of
+  99.8% of lines and 99.7% of branches and 30 of 30 and 17 of 20 mutants caught (run record Sign-off run of
+  3.1 at 3a7ebc4).
 * Setup at SS keeps 17.3 ps, about half of 3.0's, since the SLVT recovery spends slack down to 20 ps at global
   route. The scoreboard loop is now one of the worst paths, with 18 ps.
 * Hold at FF keeps 3.9 ps beyond its 8 ps of uncertainty, a thin margin for flat timing at the level above,

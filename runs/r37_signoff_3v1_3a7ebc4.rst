@@ -68,6 +68,13 @@ Outside this run, ``make v31-equiv-rtl`` in the working folder proved the 3.1 RT
 the whole top with the SRAM simulation models, and each SRAM wrapper alone. Its check with a planted fault
 found the fault in a wrapper alone, but on the whole top it ended without an answer after 1,000 s (exit 2).
 
+``make v31-function-1ns`` in the working folder, on the same 3.1 sources, ran the bench, coverage and mutants
+at 1 ns. Every bench run passed, coverage reached 99.8% of lines and 99.7% of branches, and 30 of 30 mutants
+and 17 of 20 in control logic were caught. The run ends ``SIGNOFF FAIL`` by design, since at 1 ns nothing fails
+under the pending rows of the 833 ps runs::
+
+   fail pending/run/test=core_reset: nothing fails under the pending row naxos_gemv_v3_1:bench:run/test=core_reset
+
 ``make ci`` passed on a second fresh clone of 3a7ebc4 in 1214 s, beside this run, and on a fresh clone of
 3053098, which adds documents, records and tool log excerpts, in 1314 s on an otherwise idle machine.
 

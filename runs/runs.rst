@@ -534,6 +534,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - placed 3.1 only
+   * - 3.1 function checks at 1 ns
+     - f8e145a, working folder
+     - make v31-function-1ns: every bench run passed, coverage 99.8% / 99.7%, mutants 30 of 30 and 17 of 20 (fails only on the 833 ps pending rows)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - CI after the 3.1 documents
      - 3053098
      - make ci from a clean clone, 1314 s, passed
