@@ -552,6 +552,15 @@ iteration, all with free tracks.
      - n/a
      - n/a
      - placed 3.1 only
+   * - CI after the 1 ns records
+     - f4dcd21
+     - make ci from a clean clone, 1708 s, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placed 3.1 only
 
 Sign-off run 1 wrote its report into the folder that later runs emptied, so its slack figures survive only as
 PASS lines in its log. The figures of the flow are those of the same layout.
